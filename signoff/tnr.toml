@@ -1,0 +1,79 @@
+# ------------------------------------------------------------------
+# tnr.toml  Sign-off configuration of the tnr level
+# ------------------------------------------------------------------
+
+include = "signoff/tnr.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/tnr.v"
+def   = "build/final/tnr.def"
+gds   = "build/final/tnr.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tnr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tnr_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each released through the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "apb_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizers pass the pins straight through, so that shifted data never resets a domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.settings_req"]
+reason = "settings request of the four-phase handshake, two flops on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_settings_sync.settings_ack", "u_settings_sync.reload_req", "u_cur_store.framing_error", "u_fwd_writer.framing_error", "u_ltr_writer.framing_error"]
+reason = "acknowledge, reload request and sticky framing bits, each through two flops on apb_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.shadow", "u_apb_regs.shadow_valid"]
+to     = ["u_settings_sync.active"]
+reason = "shadow settings, held from the commit until the acknowledge and loaded only under the synchronized request"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
