@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# tools.mk  Tools of the flow and their options
+# ----------------------------------------------------------------------------
+
+THREADS    ?= 8
+
+SYNTH_EXE  ?= gatesyn
+PNR_EXE    ?= laypnr
+SIM_EXE    ?= poppy
+EQUIV_EXE  ?= eqcheck
+
+# Open tools for pictures and checks of the layout
+VIEW_EXE   ?= openroad
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_RUN   = $(SYNTH_EXE) tools/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+PNR_RUN     = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
+VIEW_RUN    = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -exit -no_splash -threads $(THREADS)
