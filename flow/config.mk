@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# config.mk  Layout settings of the tnr block
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME      = tnr
+export PLATFORM         = ihp-sg13g2
+export PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+export KIT_DIR         ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+export SRAM_MASTER      = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export TECH_LEF         = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF           = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS  = $(KIT_DIR)/sg13g2_sram/lef/$(SRAM_MASTER).lef
+
+# The SRAM's fast view is characterized at -55 C, the cells' at -40 C
+export SLOW_LIB_FILES   = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                          $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+export FAST_LIB_FILES   = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                          $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+
+export SET_RC_TCL       = $(PLATFORM_DIR)/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The flow leaves scan_en and test_mode free, so shift paths are repaired too
+export SDC_FILE         = constraints/tnr_flow.sdc
+export FUNC_SDC_FILE    = constraints/tnr_func.sdc
+export SIGNOFF_SDC_DIR  = /opt/signoff
+
+export OCV_DERATE       = 0.05
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export CLOCK_GATE_CELL  = sg13g2_slgcp_1
+export BUFFER_CELLS     = sg13g2_buf_*
+
+# Scan flops are swapped in after the floorplan, never mapped directly
+export DONT_USE_CELLS   = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+                          sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Height over width gives an outline of 1.6:1, wider east to west. The
+# side margins leave room for wires that pass the SRAM columns outside.
+export PLACE_SITE        = CoreSite
+export CORE_UTILIZATION  = 53
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN       = 19.2 7.56
+
+export TRACK_PITCH_X     = 0.48
+export TRACK_PITCH_Y     = 0.42
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Strips from the north edge: S0 R0, channel A, S1 MX, crossing channel,
+# S2 R0, channel B, S3 MX
+export MACRO_WEST_PATTERN     = *fwd*
+export MACRO_EAST_PATTERN     = *ltr*
+export MACRO_PIN_CHANNEL      = 100
+export MACRO_CROSSING_CHANNEL = 150
+export MACRO_HALO             = 8 8
+
+# Fences of the two crossing-bus stages at the channel mouths
+export XBUS_ENTRY_PATTERN     = u_xbus_pipe.middle_*
+export XBUS_EXIT_PATTERN      = u_xbus_pipe.out_*
+export XBUS_STAGE_WIDTH       = 120
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+export IO_PLACER_H         = Metal3
+export IO_PLACER_V         = Metal2
+export CROSSING_PIN_LAYER  = Metal3
+export CROSSING_PIN_TRACKS = 2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export PDN_TCL = flow/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export SCAN_CELL_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 \
+                       sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+                       sg13g2_dfrbp_1:sg13g2_sdfrbp_1 \
+                       sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+export SCAN_ENABLE_PORT  = scan_en
+export SCAN_IN_PORT      = scan_in
+export SCAN_OUT_PORT     = scan_out
+export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk \
+                           core_clk core_clk core_clk core_clk apb_clk
+export SYNC_FIRST_STAGE  = *first_stage*
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY     = 0.62
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export SUPPLY_PIN_LAYER  = TopMetal1
+
+# Share of each layer held back from the global router, which also spares
+# the detailed router where Metal2 crowds
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

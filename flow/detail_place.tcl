@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------------
+# detail_place.tcl  Repair and legal placement
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+load_stage 7_stitch
+check_constraints
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $::flow_dir/reports/check_placement.rpt
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 8_detail_place
