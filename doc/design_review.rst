@@ -1,0 +1,190 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Review findings, fixes and coverage
+.. ----------------------------------------------------------------------------
+
+=============================
+Onyxgrain-TNR design review
+=============================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it: area and pins against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. A second review of the plan added the cases of
+section 3. Each finding below gives the failing case, its severity, the fix,
+and the testbench run or sign-off run that covers it. Testbench runs are
+named by their plusargs (``+test=NAME``).
+
+2 First review
+==============
+
+The findings of the first review are listed below. Serious findings stop the
+block or lose data. Minor ones are wrong figures or rules.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Block 239 of a 1920-sample row holds ring columns 119 to 122. Its
+       fetch fell in the slot of the next row's block 0, which needs four
+       new columns, but only 64 words were free until that fetch. Nothing
+       moved.
+     - serious
+     - A fetch-only slot follows the last block of every row, and the first
+       block of a row waits for its columns 0 to 3.
+     - ``rows`` (two rows of 1920 and of 960 with the next block waiting),
+       ``workload`` (rate over whole rows)
+   * - 2
+     - A hold loaded from ``out_tready`` alone froze the blend when the slave
+       waited for TVALID before raising TREADY, so TVALID never rose.
+     - serious
+     - The hold is set only when ``out_tready`` is low and the skid will hold
+       a beat.
+     - ``stalls`` (TVALID-first slave, random TREADY), skid assertion in the
+       RTL
+   * - 3
+     - A hold just after the last fetch line's address was registered left
+       that read in R0 while the column already counted as free. The writer
+       overwrote it, and the fetch returned the new column.
+     - serious
+     - A column is released by the port B read actually performed on its last
+       fetch line.
+     - ``stalls`` (holds at every slot cycle), ``edges`` (vectors at the left
+       window edge), SRAM collision assertion in the RTL
+   * - 4
+     - After a core reset alone no request came from APB, so the core ran on
+       the defaults.
+     - serious
+     - A core reset sets a reload request that crosses to APB. The reload
+       takes effect at once, and no block starts before it lands.
+     - ``resets`` (core reset alone after a commit, every later block checked
+       with the committed set)
+   * - 5
+     - An APB reset alone during a request cleared the shadow while the core's
+       synchronized request was still high, so the core took a torn or
+       uncommitted set.
+     - serious
+     - The shadow loads only at a commit, and only its valid flag is cleared,
+       by both resets together.
+     - ``apb_reset_sweep`` (APB reset in each cycle of a transfer, old or new
+       set whole)
+   * - 6
+     - A core reset cleared the crossing-bus valid stages and dropped writes
+       that the bus owner had paid credits for.
+     - serious
+     - The crossing-bus stages have no reset and follow their input in every
+       cycle.
+     - ``xbus`` (writes streamed through stalls and resets, two cycles each)
+   * - 7
+     - A shifted 0 at the last reset synchronizer stage cleared every flop of
+       its domain, chains included.
+     - serious
+     - With ``test_mode`` high the reset synchronizers pass the pins straight
+       through.
+     - scan shift simulation through every chain (not yet built)
+   * - 8
+     - The feed rule was given as 75% overall, but the last 32 lines of a
+       column must arrive within 40 cycles.
+     - minor
+     - The specification states the 40-cycle rule and the 48-in-64 average.
+     - ``backpressure`` (feeds paced at the rule), ``workload``
+   * - 9
+     - The ring address restarted at each row, so a 123-column row put the
+       next row's column 0 over a live column.
+     - minor
+     - One free-running column count is shared by writer and reader.
+     - ``rows``
+   * - 10
+     - After a core reset in mid-traffic the first beat accepted could be in
+       the middle of a block or a column.
+     - minor
+     - Each input discards beats until its next row-start marker.
+     - ``resets`` (reset in the middle of a block and of a column)
+   * - 11
+     - 145 crossing-bus pins on Metal3 at two-track spacing need about 122 um
+       and did not fit a 100 um channel.
+     - minor
+     - The crossing channel is 150 um.
+     - floorplan check in CI (pin sides), placed pin report
+   * - 12
+     - The SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner, far
+       more than a flop's clock-to-output.
+     - minor
+     - The SRAM clocks lead their registers by about 0.5 ns, and delay cells
+       in the pin channels fix the rest.
+     - hold at both corners in the whole sign-off run (not yet run)
+   * - 13
+     - The cell ceiling was misstated.
+     - minor
+     - The locked figure is 62,000, and sign-off allows the synthesized
+       netlist 1.5 times that.
+     - cell count of the first synthesis in the run table
+   * - 14
+     - Two edge pin counts were off by two.
+     - minor
+     - Corrected in the plan, and again for the row tags (section 3).
+     - floorplan check in CI
+
+3 Second review
+===============
+
+The cases below came from a second reading of the plan. Each held, and each
+is fixed in the specification and the design.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A core reset late in a row, after both feeds had sent the next row's
+       marker and first beats while the current input still waited outside
+       with that row's first block, made the feeds resume one row later than
+       the current input, for good.
+     - serious
+     - Every row-start marker carries a 4-bit row tag. After a core reset
+       each input holds its marker, and inputs that are behind discard to
+       their next marker until all three tags match.
+     - ``resets`` (core reset near a row end with the next row's feed
+       columns already sent)
+   * - 16
+     - A commit during a frame and a 200-cycle output stall at that frame's
+       last block let the writers run on, so the next frame started and
+       switched the settings while the last block was still in the blend.
+     - serious
+     - The settings load when the first block of a frame enters the blend.
+     - ``settings`` (commit, then a long stall at the frame's last block)
+   * - 17
+     - A source that held ``cur_tuser[32]`` over all eight beats of a block made
+       the current input resync on a later beat after a core reset, so every
+       later block was shifted by some lines.
+     - minor
+     - The sideband bits [37:32] must be 0 on beats 2 to 8, and the testbench
+       drives them so.
+     - every run (sideband on the first beat only), ``resets``
+   * - 18
+     - A second commit within one frame had no defined outcome: dropped,
+       stalled on ``apb_pready``, or copied late and torn.
+     - minor
+     - A commit while ``BUSY`` is high changes nothing and completes with
+       ``apb_pslverr``. ``STATUS.BUSY`` can be read.
+     - ``settings`` (commit while busy)
+   * - 19
+     - A brief overlap of the two resets could clear some shadow flops and
+       not others, so the reload delivered a mixed set.
+     - serious
+     - The shadow data has no reset. The overlap clears one valid flag, and a
+       reload while it is clear delivers the defaults.
+     - ``resets`` (both resets together at the minimum length)

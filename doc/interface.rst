@@ -1,0 +1,303 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Ports, registers and transfer rules
+.. ----------------------------------------------------------------------------
+
+==========================
+Onyxgrain-TNR interface
+==========================
+
+1 Ports
+=======
+
+The block has the ports below. Every port name starts with the prefix of its
+interface. All ports except the clocks, resets and the test ports are
+synchronous to the clock given in the table. External delays are the
+specification's budgets, counted from the mean clock arrival at the
+registers.
+
+.. table:: Ports
+
+   ============================ ===== ====== ========== ===== =====================================
+   Port                         Dir   Width  Clock      Edge  Description
+   ============================ ===== ====== ========== ===== =====================================
+   ``core_clk``                 in    1      none       S     core clock, 142 MHz
+   ``apb_clk``                  in    1      none       S     register clock, 50 MHz
+   ``core_rst_n``               in    1      async      S     core reset, active low
+   ``apb_rst_n``                in    1      async      S     register reset, active low
+   ``cur_tdata``                in    64     core_clk   W     current block line, 8 samples
+   ``cur_tvalid``               in    1      core_clk   W     current beat valid
+   ``cur_tready``               out   1      core_clk   W     current beat accepted
+   ``cur_tlast``                in    1      core_clk   W     eighth beat of a block
+   ``cur_tuser``                in    38     core_clk   W     vectors, markers, row tag
+   ``fwd_tdata``                in    128    core_clk   N     forward feed line, 16 samples
+   ``fwd_tvalid``               in    1      core_clk   N     forward beat valid
+   ``fwd_tready``               out   1      core_clk   N     forward beat accepted
+   ``fwd_tlast``                in    1      core_clk   N     48th beat of a column
+   ``fwd_tuser``                in    5      core_clk   N     row-start marker, row tag
+   ``ltr_tdata``                in    128    core_clk   N     long-term feed line, 16 samples
+   ``ltr_tvalid``               in    1      core_clk   N     long-term beat valid
+   ``ltr_tready``               out   1      core_clk   N     long-term beat accepted
+   ``ltr_tlast``                in    1      core_clk   N     48th beat of a column
+   ``ltr_tuser``                in    5      core_clk   N     row-start marker, row tag
+   ``out_tdata``                out   64     core_clk   E     output block line, 8 samples
+   ``out_tvalid``               out   1      core_clk   E     output beat valid
+   ``out_tready``               in    1      core_clk   E     output beat accepted
+   ``out_tlast``                out   1      core_clk   E     eighth beat of a block
+   ``out_tuser``                out   2      core_clk   E     row start, frame start
+   ``xb_in_data``               in    128    core_clk   W     crossing bus data
+   ``xb_in_be``                 in    16     core_clk   W     crossing bus byte enables
+   ``xb_in_valid``              in    1      core_clk   W     crossing bus valid
+   ``xb_out_data``              out   128    core_clk   E     crossing bus data, two cycles later
+   ``xb_out_be``                out   16     core_clk   E     crossing bus byte enables
+   ``xb_out_valid``             out   1      core_clk   E     crossing bus valid
+   ``apb_psel``                 in    1      apb_clk    S     APB select
+   ``apb_penable``              in    1      apb_clk    S     APB enable
+   ``apb_pwrite``               in    1      apb_clk    S     APB write
+   ``apb_paddr``                in    12     apb_clk    S     APB byte address
+   ``apb_pwdata``               in    32     apb_clk    S     APB write data
+   ``apb_prdata``               out   32     apb_clk    S     APB read data
+   ``apb_pready``               out   1      apb_clk    S     APB ready
+   ``apb_pslverr``              out   1      apb_clk    S     APB error
+   ``scan_en``                  in    1      both       S     scan shift enable
+   ``test_mode``                in    1      static     S     test mode, holds resets at the pins
+   ``scan_in``                  in    9      both       S     scan chain inputs
+   ``scan_out``                 out   9      both       S     scan chain outputs
+   ============================ ===== ====== ========== ===== =====================================
+
+Samples are 8-bit unsigned. In every data word, sample 0 is in bits [7:0]
+and sample n in bits [8n+7:8n].
+
+In functional operation ``scan_en`` and ``test_mode`` are held low. Chains 0
+to 7 are clocked by ``core_clk`` and chain 8 by ``apb_clk``.
+
+2 Current-block input
+=====================
+
+A current block is 8x8 samples, sent as eight beats of one line each, line 0
+first. ``cur_tlast`` is high on the eighth beat. Blocks of a row are sent
+left to right, and rows top to bottom. The sideband below is read on the
+first beat of a block and must be 0 in bits [37:32] on beats 2 to 8.
+
+.. table:: Current-block sideband
+
+   =============== ===== ============================================================
+   Field           Bits  Meaning
+   =============== ===== ============================================================
+   ``[7:0]``       8     forward vector x, signed samples
+   ``[15:8]``      8     forward vector y, signed lines
+   ``[23:16]``     8     long-term vector x, signed samples
+   ``[31:24]``     8     long-term vector y, signed lines
+   ``[32]``        1     first block of a block row
+   ``[33]``        1     first block of a frame, set together with bit 32
+   ``[37:34]``     4     row tag of the block row, valid where bit 32 is set
+   =============== ===== ============================================================
+
+The row tag is a count of block rows modulo 16, which continues across frame
+boundaries. The source gives the same tag to the current blocks and to both
+feed columns of one block row.
+
+``cur_tready`` is high while the current store has room for a beat. The store
+holds four blocks. A block that arrives while the store is full waits at the
+port, which lowers throughput but loses nothing.
+
+A ``cur_tlast`` that does not fall on the eighth beat of a block sets the
+sticky status bit ``CUR_FRAMING``. Framing always follows the beat count.
+
+3 Window feeds
+==============
+
+Each feed delivers the search window of one reference as columns of 16
+samples by 48 lines. A beat is one line of a column, line 0 first, and
+``tlast`` is high on the 48th beat. For the block row at line y (a multiple
+of 8), the column lines are frame lines y-20 to y+27. Column k of a row holds
+samples 16(k-2) to 16(k-2)+15, so columns 0 and 1 are left padding that the
+source supplies. A row of width W samples (a multiple of 16) takes columns 0
+to W/16+2. The content of the padding and of lines outside the frame is the
+source's choice.
+
+.. table:: Feed sideband
+
+   =========== ===== ================================================================
+   Field       Bits  Meaning
+   =========== ===== ================================================================
+   ``[0]``     1     row-start marker, set on the first beat of column 0 of a row
+   ``[4:1]``   4     row tag, valid where bit 0 is set
+   =========== ===== ================================================================
+
+All five bits must be 0 on every other beat. A ``tlast`` that does not fall on
+a 48th beat sets ``FWD_FRAMING`` or ``LTR_FRAMING``.
+
+Each feed writes into a ring of five columns. A column is accepted only into
+words whose previous column has been read for the last time, so ``tready``
+falls whenever the ring is full. To keep the full rate, a feed must deliver
+the last 32 beats of each column within 39 cycles after ``tready`` rises for
+them, and 48 beats in every 64 cycles on average. The ring gives those beats
+40 cycles, of which the registered ``tready`` takes one. A late column holds the
+scoring of the block that needs it, which lowers throughput and loses no
+data.
+
+4 Output
+========
+
+Each current block gives one output block of the same size and format, in
+the same order. ``out_tlast`` is high on the eighth beat. ``out_tuser[0]`` and
+``out_tuser[1]`` copy bits 32 and 33 of the block's sideband on its first
+beat, and are 0 on the other beats.
+
+The output follows AXI4-Stream. ``out_tvalid`` stays high until the beat is
+taken, and ``out_tdata``, ``out_tlast`` and ``out_tuser`` stay stable meanwhile.
+``out_tready`` may depend on ``out_tvalid`` and may stay low for any time.
+``out_tready`` is registered at the port, and a low ``out_tready`` stops the
+processing pipeline one cycle later. A two-entry skid holds the beats that
+are already on their way, so no beat is lost at any pattern of
+``out_tready``.
+
+5 Crossing bus
+==============
+
+The crossing bus belongs to another block and passes through this one.
+``xb_out_data``, ``xb_out_be`` and ``xb_out_valid`` equal ``xb_in_data``,
+``xb_in_be`` and ``xb_in_valid`` exactly two ``core_clk`` cycles earlier, in
+every cycle, also during and after a core reset. The two stages have no reset.
+The bus owner holds ``xb_in_valid`` low during its own reset, so that
+``xb_out_valid`` is low two cycles after it.
+
+6 APB registers
+===============
+
+The APB slave follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. Every
+transfer completes in its access phase with no wait state. ``apb_paddr[1:0]``
+is ignored. An access to an unmapped address, or a write to a read-only
+register, completes with ``apb_pslverr`` high and changes nothing. A read
+then returns 0.
+
+6.1 Register map
+----------------
+
+The registers below are mapped. Reset values apply after an APB reset.
+
+.. table:: Register map
+
+   ======== ================= ====== =========== =============================================
+   Offset   Name              Access Reset       Fields
+   ======== ================= ====== =========== =============================================
+   0x000    ``ID``            R      0x544E5201  block identifier and revision
+   0x004    ``CTRL``          W      0           [0] ``COMMIT``, write 1 to commit the settings
+   0x008    ``STATUS``        R      see below   [0] ``BUSY``, [1] ``CUR_FRAMING``,
+                                                 [2] ``FWD_FRAMING``, [3] ``LTR_FRAMING``
+   0x00C    ``NOISE_K``       RW     0x00000040  [7:0] noise setting k
+   0x010    ``FWD_WEIGHT0``   RW     0x0A0C0E10  forward weights 0 to 3
+   0x014    ``FWD_WEIGHT1``   RW     0x02040608  forward weights 4 to 7
+   0x018    ``FWD_WEIGHT2``   RW     0x00000000  forward weights 8 to 11
+   0x01C    ``FWD_WEIGHT3``   RW     0x00000000  forward weights 12 to 15
+   0x020    ``LTR_WEIGHT0``   RW     0x06080A0C  long-term weights 0 to 3
+   0x024    ``LTR_WEIGHT1``   RW     0x00000204  long-term weights 4 to 7
+   0x028    ``LTR_WEIGHT2``   RW     0x00000000  long-term weights 8 to 11
+   0x02C    ``LTR_WEIGHT3``   RW     0x00000000  long-term weights 12 to 15
+   ======== ================= ====== =========== =============================================
+
+Each weight register holds four 6-bit entries, entry 4m+i of its table in
+bits [8i+5:8i]. A weight written above 32 is stored as 32. ``CTRL`` reads as
+0. Unused bits of every register read as 0, and writes to them are ignored.
+
+``BUSY`` is high from a commit until the core has taken the settings and the
+request has returned to idle. It is also high while the core reloads the
+settings after a core reset. The framing bits are sticky and are cleared by a
+core reset. Status from the core reaches ``STATUS`` through two-flop
+synchronizers, so it lags the core by up to three ``apb_clk`` cycles, and
+``BUSY`` rises for a reload up to four ``apb_clk`` cycles after the core reset
+is asserted. A commit in that gap is accepted and also serves the reload.
+
+6.2 Settings transfer
+---------------------
+
+The programmable registers (``NOISE_K`` and the eight weight registers)
+take APB writes at any time. A write of 1 to ``CTRL.COMMIT`` while ``BUSY`` is
+low copies all of them into the shadow and starts a request to the core. A
+commit while ``BUSY`` is high completes with ``apb_pslverr`` high and changes
+nothing, so software reads ``BUSY`` and retries.
+
+The core loads the shadow into its active settings when the first block of a
+frame (sideband bit 33) enters the blend. The settings therefore change
+between frames and never within one. A commit that completes before the first
+beat of a frame's first block is accepted takes effect with that frame. A
+commit that completes after the first output beat of a frame takes effect
+with the next frame. In between, either frame may be the first.
+
+After a core reset alone the core reloads the most recently committed
+settings, and they take effect at once. No block is started until they have
+landed. If nothing has been committed since both resets were last asserted
+together, the core reloads the defaults.
+
+7 Resets
+========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. With ``test_mode`` high the synchronizers
+pass the reset pins straight through.
+
+.. table:: Reset lengths and effects
+
+   ============== ============================ ===============================================
+   Reset          Minimum low time             Effect
+   ============== ============================ ===============================================
+   ``core_rst_n`` 4 ``core_clk`` cycles         clears the processing pipeline, the current
+                                                store, the window rings, the output skid and
+                                                the framing bits, abandons every block in
+                                                flight and starts a settings reload
+   ``apb_rst_n``  4 ``apb_clk`` cycles          returns the programmable registers to their
+                                                reset values and ends a pending request; the
+                                                core keeps its active settings
+   both together  4 cycles of each clock,       as both of the above, and the settings
+                  overlapping for at least      shadow is marked empty, so that the next
+                  4 ``apb_clk`` cycles          reload delivers the defaults
+   ============== ============================ ===============================================
+
+While a domain is in reset its ports accept nothing. ``cur_tready``,
+``fwd_tready``, ``ltr_tready`` and ``out_tvalid`` are low during a core reset and
+until the first cycle after its synchronizer releases, and ``apb_pready`` is low
+during an APB reset. The first transfer after a reset may come in the first
+cycle in which the ready is high.
+
+After a core reset each input discards beats until its next row-start marker
+(``cur_tuser[32]``, ``fwd_tuser[0]``, ``ltr_tuser[0]``) and holds that marker
+beat at its port. When all three inputs hold a marker, their row tags are
+compared. A tag is behind another when the second is 1 to 7 ahead of it,
+modulo 16. Sources never let their tags drift 8 or more apart. Tags exactly 8
+apart leave the inputs holding their markers until the next core reset. Every input whose tag is behind another one discards its held
+beat and the rest of that row, up to its next marker, which it then holds.
+When all three tags are equal, the three markers are accepted and processing
+resumes at that row. The window rings restart empty at that row.
+
+An APB reset alone during a settings transfer leaves the core with either
+the old or the new settings, each whole.
+
+8 Requests that meet
+====================
+
+The table gives the outcome wherever two requests meet on one address or
+resource.
+
+.. table:: Meeting requests
+
+   ============================================= =================================================
+   Case                                          Outcome
+   ============================================= =================================================
+   SRAM read and write on one word, one edge     never happens: reads stay inside the clamped
+                                                 window and a column is written only after its
+                                                 last read has been issued
+   APB write to a programmable register during   taken at once; the shadow and the core's active
+   a settings transfer                           settings are not changed
+   APB commit while ``BUSY`` is high              refused with ``apb_pslverr``, nothing changes
+   commit during a frame                         takes effect at the next frame start (6.2)
+   core reset during a settings transfer         the transfer completes after the reset, and the
+                                                 reloaded settings are the newest committed set
+   APB reset during a settings transfer          the core keeps the old or takes the new set whole
+   back-pressure on the current input            the beat waits at the port; nothing is lost
+   back-pressure on a feed                       the beat waits at the port; scoring of the block
+                                                 that needs the column waits
+   ``out_tready`` low                            the pipeline stops one cycle later; no beat is
+                                                 lost or repeated
+   crossing bus during any stall or core reset   unaffected; every write leaves exactly two
+                                                 cycles after it entered
+   ============================================= =================================================

@@ -1,0 +1,318 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Onyxgrain-TNR block specification
+.. ----------------------------------------------------------------------------
+
+============================
+Onyxgrain-TNR specification
+============================
+
+1 Design
+========
+
+Onyxgrain-TNR is the multi-hypothesis temporal noise reducer of a broadcast
+encoder pre-processor. For every current 8x8 block it scores 3L candidate
+positions around a motion vector in each of two references, the forward and
+the long-term one. It keeps the candidate with the lowest sum of absolute
+differences (SAD) in each reference, reads both winning blocks again and
+blends them into the current block with weights that depend on the local
+difference.
+
+The block is one flat hard macro on IHP SG13G2, named ``tnr``. It runs from a
+142 MHz core clock and a 50 MHz APB clock and holds eight
+RM_IHPSG13_2P_256x32_c2_bm_bist two-port SRAMs, four for each reference's
+search window. One block leaves every 32 core cycles, which is 284 Msample/s
+against the 249 Msample/s of 1080p60 4:2:2.
+
+L is the number of scoring lanes per reference. It is the package parameter
+``LANES`` of the RTL, with a range of 4 to 6. The ports and registers are
+given in the interface specification.
+
+2 Processing
+============
+
+2.1 Search window
+-----------------
+
+Block b of a row lies at samples 8b to 8b+7. It lies in feed column
+kb = floor(b/2) + 2, and its search window is columns kb-2 to kb+1 of the
+current row, 64 samples by 48 lines, for each reference. In window
+coordinates the block's top-left sample is at x0 = 32 + 8(b mod 2) and
+y0 = 20. W(l, s) below is the window sample at line l and sample s, which is
+sample s mod 16 of line l of column kb-2+floor(s/16).
+
+2.2 Vector clamp
+----------------
+
+Every read must stay inside the block's own window, so the vectors of the
+sideband are clamped per reference before use. With h = floor(L/2):
+
+.. table:: Clamped vector ranges
+
+   ============== ===================================== ===================== =====================
+   Component      Range                                 L = 5, b even         L = 5, b odd
+   ============== ===================================== ===================== =====================
+   vy             -19 to +19                            -19 to +19            -19 to +19
+   vx             h - x0 to 56 - x0 - (L - 1 - h)       -30 to +22            -38 to +14
+   ============== ===================================== ===================== =====================
+
+A component beyond its range takes the nearer end of the range.
+
+2.3 Scoring
+-----------
+
+Candidate (dy, j) has dy in {-1, 0, +1} and lane j in 0 to L-1, with the
+horizontal offset dx = j - h. Its top-left window sample is
+X = x0 + vx + dx, Y = y0 + vy + dy, with the clamped vector, and its score is
+
+   SAD(dy, j) = sum over r, c in 0..7 of abs(C(r, c) - W(Y + r, X + c))
+
+where C is the current block. The raster index of a candidate is
+(dy + 1) * L + j. Each reference keeps the candidate with the lowest SAD, and
+of equal SADs the one with the lowest raster index. The winning block
+P(r, c) = W(Y* + r, X* + c) is the prediction of that reference.
+
+2.4 Blend
+---------
+
+Each output sample is formed from the current sample C, the forward
+prediction F and the long-term prediction T at the same place, with the
+settings of section 2.5. The steps are given in the table below, where >> is
+an arithmetic shift (it rounds toward minus infinity).
+
+.. table:: Blend steps
+
+   ==================== ==========================================================
+   Step                 Value
+   ==================== ==========================================================
+   differences          rf = F - C, rt = T - C
+   table indexes        if = min(15, (abs(rf) * k) >> 8),
+                        it = min(15, (abs(rt) * k) >> 8)
+   weights              wf = FWD_WEIGHT[if], wt = LTR_WEIGHT[it]
+   output               clip(C + ((wf * rf + wt * rt + 32) >> 6), 0, 255)
+   ==================== ==========================================================
+
+Weights are 0 to 32. The output keeps the position, order and sideband flags
+of its current block.
+
+2.5 Settings
+------------
+
+The settings are the 8-bit noise setting k and the two weight tables of 16
+entries each. All blocks of a frame use one set. A set takes effect with the
+first block of a frame, as the interface specification states for commits
+and for the reload after a core reset. The defaults are k = 64,
+FWD_WEIGHT[n] = max(16 - 2n, 0) and LTR_WEIGHT[n] = max(12 - 2n, 0).
+
+3 Throughput
+============
+
+The work of a block is spread over a 32-cycle slot, so the sustained rate is
+one 8x8 block per 32 cycles, or 284 Msample/s at 142 MHz. After the last
+block of a row the sequencer runs one slot with a fetch alone, and the first
+block of the next row waits until columns 0 to 3 of that row are written.
+Over a row of 1920 samples the rate must stay at 249 Msample/s or more, with
+both feeds and ``out_tready`` always ready.
+
+Over a row the overhead is one fetch-only slot and the writing of columns 1
+to 3 of the next row (144 beats), whose words are freed by that fetch. The
+table gives the rates that follow at 142 MHz with the feeds and the output
+always ready. They are estimates, and the testbench's workload run measures
+the real figure.
+
+.. table:: Sustained rate by row width
+
+   ============ ====== ============================== ================
+   Row width    Blocks Cycles per block row           Rate (Msample/s)
+   ============ ====== ============================== ================
+   1920         240    241 x 32 + 144 = 7856          277.6
+   960          120    121 x 32 + 144 = 4016          271.6
+   ============ ====== ============================== ================
+
+4 Clocks and modes
+==================
+
+The two clocks are asynchronous to each other. Every path between them is
+bounded by a maximum delay that ignores clock latency, and has no hold check.
+
+.. table:: Clocks
+
+   ============ ============ ============ ===================== ==================
+   Clock        Mode func    Mode shift   Setup uncertainty     Hold uncertainty
+   ============ ============ ============ ===================== ==================
+   ``core_clk`` 7.042 ns     20 ns        0.2113 ns (3%), 0.6   0.05 ns
+   ``apb_clk``  20 ns        20 ns        0.6 ns                0.05 ns
+   ============ ============ ============ ===================== ==================
+
+Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0, and mode ``shift`` holds
+both at 1. Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV
+derates, and hold also at the fast corner. The port budgets below hold in both
+modes as absolute delays, counted from the mean clock arrival at the
+registers.
+
+.. table:: Port budgets
+
+   ======================== ============== ===============
+   Interface                Input (ns)     Output (ns)
+   ======================== ============== ===============
+   window feeds             3.8            2.8
+   current blocks           2.8            2.8
+   output                   2.8            2.8
+   crossing bus             3.5            3.5
+   APB                      9.0            9.0
+   test and other ports     2.8            2.8
+   ======================== ============== ===============
+
+5 Architecture
+==============
+
+5.1 Units
+---------
+
+Each unit is one module. The table lists them with their copies at L lanes.
+
+.. table:: Units
+
+   ==================== ====== ========================================================
+   Module               Copies Function
+   ==================== ====== ========================================================
+   ``cur_store``        1      receives current blocks, holds four, broadcasts one line
+                               a cycle to the lanes and two samples a cycle to the blend
+   ``win_writer``       2      receives a feed and writes SRAM port A in ring order
+   ``win_reader``       2      issues port B reads, registers and aligns read data
+   ``sram_2p_256x32``   8      wraps one two-port SRAM and ties its test pins
+   ``sad_lane``         2L     eight absolute differences, adder tree, three sums
+   ``best_select``      2      lowest SAD over 3L candidates, lowest raster index on ties
+   ``fetch_store``      2      holds the winning block of each reference
+   ``blend``            1      weight lookup and weighted sum, two samples a cycle
+   ``out_skid``         1      packs eight samples a beat into a two-entry skid
+   ``hold_ctrl``        1      registered output ready and its regional copies
+   ``block_seq``        1      slot schedule, row and frame starts, drain, resync
+   ``apb_regs``         1      APB slave, programmable registers, shadow, request
+   ``settings_sync``    1      active settings and acknowledge
+   ``xbus_pipe``        1      two register stages of the crossing bus
+   ``clock_gate``       many   wraps the kit's gate with test enable (sg13g2_slgcp_1)
+   ``sync_2ff``         many   two-flop synchronizer
+   ``reset_sync``       2+1    reset synchronizer with test bypass
+   ==================== ====== ========================================================
+
+5.2 Slot schedule
+-----------------
+
+Each reference's read port follows one 32-cycle schedule in every slot,
+whatever L is. Block b is scored in slot b, and the winner of block b-1 is
+fetched in the same slot.
+
+.. table:: Read port schedule
+
+   ============ ==================================================
+   Cycles       Read
+   ============ ==================================================
+   0 to 7       block b, vertical offset -1, lines 0 to 7
+   8 to 15      block b, vertical offset 0
+   16 to 23     winner of block b-1, lines 0 to 7
+   24 to 31     block b, vertical offset +1
+   ============ ==================================================
+
+The winner of a block is known about seven cycles after its last scoring
+read, so its fetch falls in the next slot. The blend of that block then runs
+for 32 cycles behind the fetch and gives one output beat every four cycles.
+When the next block cannot start, because it has not arrived or because the
+row has ended, the sequencer runs a slot with the fetch alone. After the
+last block of a row this slot is always run, so the last block of a frame
+never waits for the next frame.
+
+5.3 Read pipeline
+-----------------
+
+The SRAM's clock-to-output is 5.25 to 5.40 ns at the slow corner, so its read
+data goes straight into a register beside its pins.
+
+.. table:: Read pipeline stages
+
+   ======= ====================================================================
+   Stage   Register
+   ======= ====================================================================
+   R0      SRAM address and read enable
+   R1      SRAM read data, 32 bits per SRAM, beside the SRAM pins
+   R2      aligned 16-sample word (group rotation, then a shift of 0 to 3)
+   L1      eight absolute differences per lane
+   L2      two partial sums per lane
+   L3      three accumulators per lane, one per vertical offset
+   C1, C2  best select
+   ======= ====================================================================
+
+The current line is registered once per reference before it fans out to that
+reference's L lanes.
+
+6 Window storage
+================
+
+Each reference keeps its window in four SRAMs. A line of a column holds four
+groups of four samples, and group g goes to SRAM g mod 4. A read of 16
+contiguous samples that starts on a group boundary touches each SRAM once, at
+up to two word addresses, and R2 rotates the four words into order. Only the
+SRAMs whose groups a read needs are enabled, so every read stays inside the
+clamped window.
+
+The columns form a ring of 256 words. Writer and reader share one column
+count c that runs freely across rows, and line l of column c lies at word
+(48c + l) mod 256 of the four SRAMs. Five columns take 240 words. The first 16
+lines of a new column therefore land in words that the column six places
+back has already left, and its other 32 lines overwrite the column five
+places back.
+
+Column k of a row is first read in slot 2k-6, and the column five places
+back is last read by the fetch in cycles 16 to 23 of slot 2k-8. A column is
+released when port B actually performs the read of its last fetch line.
+The sequencer count alone would be too early, because a hold can leave that
+read waiting in R0. This leaves 40 cycles for the last 32 lines of each column.
+The registered ``tready`` takes one of them, which gives the feed rule of the
+interface specification (39 cycles). A late column holds
+the scoring of the block that needs it. At a row start the first block waits
+until columns 0 to 3 of the new row are written.
+
+7 Output stall
+==============
+
+``out_tready`` is registered at the port. The hold is set when the registered
+``out_tready`` is low and the skid will hold a beat after the current cycle.
+It freezes every pipeline register, every SRAM read (port B enables low), the
+weight lookups, the sequencer and the output packer in the next cycle. The
+current-store input, the window writers, the crossing bus and APB keep running.
+The skid term lets a slave that raises TREADY only after TVALID see the beat
+that it waits for. The SRAM output keeps its last read while no read is
+issued, so the R1 registers freeze with the rest.
+
+The hold drives thousands of enables across the outline, most of them
+clock-gate enables. It is registered in four copies, each loaded straight from
+the port logic and placed in the region that it drives: the forward column,
+the long-term column, the centre lanes, and the blend with the output. The
+copies are kept apart in synthesis.
+
+The skid has two entries and receives a beat at most every four cycles, so it
+never overflows. The RTL asserts this.
+
+8 Resets
+========
+
+Each reset is asserted asynchronously and released through a two-stage
+reset synchronizer of its own domain. The minimum lengths, the effect of each
+reset alone and of both together, and the resync of the inputs after a core
+reset are given in the interface specification, section 7. The four-cycle
+minimum covers the two synchronizer stages, the clearing of every
+handshake register that the domain owns, and one cycle of margin.
+
+The settings cross in three copies: the programmable registers, the shadow
+and the core's active set. A commit copies the registers into the shadow,
+which then stays unchanged while the request is high. The core loads its
+active set from the shadow under a four-phase request and acknowledge, each
+through a two-flop synchronizer. The shadow data has no reset. Only its valid
+flag is cleared, and only while both resets are asserted together, so a
+short overlap of the two resets can never leave a partly cleared set. A reload
+while the flag is clear delivers the defaults.
+
+A core reset sets a reload request, which crosses to the APB domain and is
+answered by an ordinary request. The reloaded set takes effect at once, and
+the sequencer starts no block until it has landed. The four-phase handshake
+returns to idle when either side is reset alone. The crossing-bus stages
+have no reset and follow their input in every cycle.
