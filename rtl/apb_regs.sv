@@ -28,14 +28,13 @@ module apb_regs
   // Register map
   // --------------------------------------------------------------------------
 
-  localparam logic [2:0] ID_INDEX            = 3'd0;
-  localparam logic [2:0] CTRL_INDEX          = 3'd1;
-  localparam logic [2:0] STATUS_INDEX        = 3'd2;
-  localparam logic [2:0] NOISE_SHIFT_INDEX   = 3'd3;
-  localparam logic [2:0] FWD_WEIGHT_LO_INDEX = 3'd4;
-  localparam logic [2:0] FWD_WEIGHT_HI_INDEX = 3'd5;
-  localparam logic [2:0] LTR_WEIGHT_LO_INDEX = 3'd6;
-  localparam logic [2:0] LTR_WEIGHT_HI_INDEX = 3'd7;
+  localparam logic [3:0] ID_INDEX         = 4'd0;
+  localparam logic [3:0] CTRL_INDEX       = 4'd1;
+  localparam logic [3:0] STATUS_INDEX     = 4'd2;
+  localparam logic [3:0] NOISE_K_INDEX    = 4'd3;
+  localparam logic [3:0] FWD_WEIGHT_INDEX = 4'd4;
+  localparam logic [3:0] LTR_WEIGHT_INDEX = 4'd8;
+  localparam logic [3:0] LAST_INDEX       = 4'd11;
 
   localparam logic [31:0] ID_VALUE = 32'h544E_5201;
 
@@ -78,11 +77,12 @@ module apb_regs
   // --------------------------------------------------------------------------
 
   logic       setup;
-  logic [2:0] index;
+  logic [3:0] index;
+  logic       mapped;
   logic       read_only;
   logic       refused;
   logic       commit_write;
-  logic [2:0] access_index;
+  logic [3:0] access_index;
   logic       access_read;
   logic       access_write;
   logic       access_error;
@@ -90,9 +90,10 @@ module apb_regs
   logic       unused_address_bits;
 
   assign setup     = apb_psel & ~apb_penable;
-  assign index     = apb_paddr[4:2];
+  assign index     = apb_paddr[5:2];
+  assign mapped    = (apb_paddr[11:6] == '0) & (index <= LAST_INDEX);
   assign read_only = (index == ID_INDEX) | (index == STATUS_INDEX);
-  assign refused   = (apb_paddr[11:5] != '0) | (apb_pwrite & read_only);
+  assign refused   = ~mapped | (apb_pwrite & read_only);
 
   assign commit_write = apb_pwrite & ~refused & (index == CTRL_INDEX) & apb_pwdata[0];
 
@@ -121,21 +122,37 @@ module apb_regs
   // Programmable registers
   // --------------------------------------------------------------------------
 
-  settings_t programmed;
-  logic      commit;
+  settings_t                        programmed;
+  logic                             commit;
+  logic [3:0][WEIGHT_BITS-1:0]      write_weight;
+  logic [3:0][3:0][WEIGHT_BITS-1:0] fwd_rows;
+  logic [3:0][3:0][WEIGHT_BITS-1:0] ltr_rows;
+
+  // Weights above the maximum are stored as the maximum
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      write_weight[i] = apb_pwdata[8*i +: WEIGHT_BITS];
+      if (write_weight[i] > WEIGHT_BITS'(WEIGHT_MAX)) begin
+        write_weight[i] = WEIGHT_BITS'(WEIGHT_MAX);
+      end
+    end
+  end
 
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       programmed <= SETTINGS_DEFAULT;
     end else if (access_write) begin
-      case (access_index)
-        NOISE_SHIFT_INDEX:   programmed.noise_shift      <= apb_pwdata[2:0];
-        FWD_WEIGHT_LO_INDEX: programmed.fwd_weight[7:0]  <= apb_pwdata;
-        FWD_WEIGHT_HI_INDEX: programmed.fwd_weight[15:8] <= apb_pwdata;
-        LTR_WEIGHT_LO_INDEX: programmed.ltr_weight[7:0]  <= apb_pwdata;
-        LTR_WEIGHT_HI_INDEX: programmed.ltr_weight[15:8] <= apb_pwdata;
-        default: ;
-      endcase
+      if (access_index == NOISE_K_INDEX) begin
+        programmed.noise_k <= apb_pwdata[NOISE_BITS-1:0];
+      end
+      for (int m = 0; m < 4; m++) begin
+        if (access_index == FWD_WEIGHT_INDEX + 4'(m)) begin
+          programmed.fwd_weight[4*m +: 4] <= write_weight;
+        end
+        if (access_index == LTR_WEIGHT_INDEX + 4'(m)) begin
+          programmed.ltr_weight[4*m +: 4] <= write_weight;
+        end
+      end
     end
   end
 
@@ -179,16 +196,35 @@ module apb_regs
 
   logic [31:0] read_value;
 
+  // Four entries a register, each in the low six bits of its byte
+  function automatic logic [31:0] weight_word(input logic [3:0][WEIGHT_BITS-1:0] entries);
+    logic [31:0] word;
+    word = '0;
+    for (int i = 0; i < 4; i++) begin
+      word[8*i +: WEIGHT_BITS] = entries[i];
+    end
+    return word;
+  endfunction
+
+  assign fwd_rows = programmed.fwd_weight;
+  assign ltr_rows = programmed.ltr_weight;
+
   always_comb begin
+    read_value = '0;
     case (access_index)
-      ID_INDEX:            read_value = ID_VALUE;
-      STATUS_INDEX:        read_value = {28'd0, framing_synced, busy};
-      NOISE_SHIFT_INDEX:   read_value = {29'd0, programmed.noise_shift};
-      FWD_WEIGHT_LO_INDEX: read_value = programmed.fwd_weight[7:0];
-      FWD_WEIGHT_HI_INDEX: read_value = programmed.fwd_weight[15:8];
-      LTR_WEIGHT_LO_INDEX: read_value = programmed.ltr_weight[7:0];
-      LTR_WEIGHT_HI_INDEX: read_value = programmed.ltr_weight[15:8];
-      default:             read_value = '0;
+      ID_INDEX:      read_value = ID_VALUE;
+      STATUS_INDEX:  read_value = {28'd0, framing_synced, busy};
+      NOISE_K_INDEX: read_value = {24'd0, programmed.noise_k};
+      default: begin
+        for (int m = 0; m < 4; m++) begin
+          if (access_index == FWD_WEIGHT_INDEX + 4'(m)) begin
+            read_value = weight_word(fwd_rows[m]);
+          end
+          if (access_index == LTR_WEIGHT_INDEX + 4'(m)) begin
+            read_value = weight_word(ltr_rows[m]);
+          end
+        end
+      end
     endcase
   end
 
