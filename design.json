@@ -52,13 +52,25 @@
     "top": "tnr_tb",
     "files": [
       "tb/tnr_model_pkg.sv",
+      "tb/tnr_stimulus_pkg.sv",
       "tb/tnr_tb.sv"
     ],
     "inc": [],
     "data": null,
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=rows",
+      "+test=clamp +seed=3",
+      "+test=ties +seed=4",
+      "+test=registers",
+      "+test=resets +seed=5",
+      "+test=resets +seed=8",
+      "+test=apb_sweep",
+      "+test=mixed +seed=6",
+      "+test=mixed +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -91,8 +91,9 @@ an arithmetic shift (it rounds toward minus infinity).
    output               clip(C + ((wf * rf + wt * rt + 32) >> 6), 0, 255)
    ==================== ==========================================================
 
-Weights are 0 to 32. The output keeps the position, order and sideband flags
-of its current block.
+Weights are 0 to 32, so the sum never leaves 0 to 255 and the clip does not
+act. It is built as the formula states. The output keeps the position, order
+and sideband flags of its current block.
 
 2.5 Settings
 ------------
@@ -306,7 +307,10 @@ The settings cross in three copies: the programmable registers, the shadow
 and the core's active set. A commit copies the registers into the shadow,
 which then stays unchanged while the request is high. The core loads its
 active set from the shadow under a four-phase request and acknowledge, each
-through a two-flop synchronizer. The shadow data has no reset. Only its valid
+through a two-flop synchronizer. The request passes one more flop after its
+synchronizer to keep the handshake off the blend's enable path. The blend
+reads k one stage before the weight tables, so k is loaded one cycle ahead of
+the tables, and the first pair of a frame meets a whole set. The shadow data has no reset. Only its valid
 flag is cleared, and only while both resets are asserted together, so a
 short overlap of the two resets can never leave a partly cleared set. A reload
 while the flag is clear delivers the defaults.
