@@ -100,8 +100,9 @@ feed columns of one block row.
 holds four blocks. A block that arrives while the store is full waits at the
 port, which lowers throughput but loses nothing.
 
-A ``cur_tlast`` that does not fall on the eighth beat of a block sets the
-sticky status bit ``CUR_FRAMING``. Framing always follows the beat count.
+A ``cur_tlast`` that differs from the beat count (high on another beat, or low
+on the eighth beat of a block) sets the sticky status bit ``CUR_FRAMING``.
+Framing always follows the beat count.
 
 3 Window feeds
 ==============
@@ -124,8 +125,9 @@ source's choice.
    ``[4:1]``   4     row tag, valid where bit 0 is set
    =========== ===== ================================================================
 
-All five bits must be 0 on every other beat. A ``tlast`` that does not fall on
-a 48th beat sets ``FWD_FRAMING`` or ``LTR_FRAMING``.
+All five bits must be 0 on every other beat. A ``tlast`` that differs from the
+beat count (high on another beat, or low on a 48th beat) sets
+``FWD_FRAMING`` or ``LTR_FRAMING``.
 
 Each feed writes into a ring of five columns. A column is accepted only into
 words whose previous column has been read for the last time, so ``tready``
@@ -165,8 +167,11 @@ The bus owner holds ``xb_in_valid`` low during its own reset, so that
 6 APB registers
 ===============
 
-The APB slave follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. Every
-transfer completes in its access phase with no wait state. ``apb_paddr[1:0]``
+The APB slave follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. A
+transfer completes in its first access cycle with no wait state. A transfer
+whose setup phase falls while the APB domain is still in reset gets one wait
+state, and is performed when it completes. ``apb_pready`` is high only in the
+cycle in which a transfer completes. ``apb_paddr[1:0]``
 is ignored. An access to an unmapped address, or a write to a read-only
 register, completes with ``apb_pslverr`` high and changes nothing. A read
 then returns 0.
@@ -201,7 +206,8 @@ bits [8i+5:8i]. A weight written above 32 is stored as 32. ``CTRL`` reads as
 0. Unused bits of every register read as 0, and writes to them are ignored.
 
 ``BUSY`` is high from a commit until the core has taken the settings and the
-request has returned to idle. It is also high while the core reloads the
+request has returned to idle. While no frame starts, a commit stays pending,
+so ``BUSY`` stays high and later commits are refused until the next frame. It is also high while the core reloads the
 settings after a core reset. The framing bits are sticky and are cleared by a
 core reset. Status from the core reaches ``STATUS`` through two-flop
 synchronizers, so it lags the core by up to three ``apb_clk`` cycles, and
@@ -255,9 +261,11 @@ pass the reset pins straight through.
 
 While a domain is in reset its ports accept nothing. ``cur_tready``,
 ``fwd_tready``, ``ltr_tready`` and ``out_tvalid`` are low during a core reset and
-until the first cycle after its synchronizer releases, and ``apb_pready`` is low
-during an APB reset. The first transfer after a reset may come in the first
-cycle in which the ready is high.
+until the first cycle after its synchronizer releases, at least two cycles
+after the reset pin rises, and ``apb_pready`` is low during an APB reset. The
+first transfer after a core reset may come in the first cycle in which its
+ready is high. An APB transfer may start at any time after the APB reset pin
+rises (section 6).
 
 After a core reset each input discards beats until its next row-start marker
 (``cur_tuser[32]``, ``fwd_tuser[0]``, ``ltr_tuser[0]``) and holds that marker
