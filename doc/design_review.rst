@@ -57,8 +57,8 @@ block or lose data. Minor ones are wrong figures or rules.
      - serious
      - A column is released by the port B read actually performed on its last
        fetch line.
-     - ``stalls`` (holds at every slot cycle), ``edges`` (vectors at the left
-       window edge), SRAM collision assertion in the RTL
+     - ``stalls`` (random holds over every slot cycle), ``clamp`` (vectors at
+       every window edge), SRAM collision assertion in the RTL
    * - 4
      - After a core reset alone no request came from APB, so the core ran on
        the defaults.
@@ -74,7 +74,7 @@ block or lose data. Minor ones are wrong figures or rules.
      - serious
      - The shadow loads only at a commit, and only its valid flag is cleared,
        by both resets together.
-     - ``apb_reset_sweep`` (APB reset in each cycle of a transfer, old or new
+     - ``apb_sweep`` (APB reset at 63 offsets of one transfer, old or new
        set whole)
    * - 6
      - A core reset cleared the crossing-bus valid stages and dropped writes
@@ -82,7 +82,8 @@ block or lose data. Minor ones are wrong figures or rules.
      - serious
      - The crossing-bus stages have no reset and follow their input in every
        cycle.
-     - ``xbus`` (writes streamed through stalls and resets, two cycles each)
+     - every run (crossing bus checked at two cycles in every cycle),
+       ``resets`` (streaming through core resets)
    * - 7
      - A shifted 0 at the last reset synchronizer stage cleared every flop of
        its domain, chains included.
@@ -165,7 +166,7 @@ is fixed in the specification and the design.
        switched the settings while the last block was still in the blend.
      - serious
      - The settings load when the first block of a frame enters the blend.
-     - ``settings`` (commit, then a long stall at the frame's last block)
+     - ``stalls`` (commit, then a 200-cycle stall at the frame's last block)
    * - 17
      - A source that held ``cur_tuser[32]`` over all eight beats of a block made
        the current input resync on a later beat after a core reset, so every
@@ -180,7 +181,7 @@ is fixed in the specification and the design.
      - minor
      - A commit while ``BUSY`` is high changes nothing and completes with
        ``apb_pslverr``. ``STATUS.BUSY`` can be read.
-     - ``settings`` (commit while busy)
+     - ``registers`` (commit while busy, BUSY read-back)
    * - 19
      - A brief overlap of the two resets could clear some shadow flops and
        not others, so the reload delivered a mixed set.

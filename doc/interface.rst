@@ -102,7 +102,8 @@ port, which lowers throughput but loses nothing.
 
 A ``cur_tlast`` that differs from the beat count (high on another beat, or low
 on the eighth beat of a block) sets the sticky status bit ``CUR_FRAMING``.
-Framing always follows the beat count.
+Framing always follows the beat count. Beats that are discarded after a core
+reset (section 7) never set a framing bit.
 
 3 Window feeds
 ==============
@@ -169,9 +170,11 @@ The bus owner holds ``xb_in_valid`` low during its own reset, so that
 
 The APB slave follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. A
 transfer completes in its first access cycle with no wait state. A transfer
-whose setup phase falls while the APB domain is still in reset gets one wait
-state, and is performed when it completes. ``apb_pready`` is high only in the
-cycle in which a transfer completes. ``apb_paddr[1:0]``
+whose setup phase falls while the APB domain is still in reset is held in its
+access phase until the reset synchronizer has released and one cycle more, so
+it completes at the fourth ``apb_clk`` edge after the reset pin rises, and it is
+performed when it completes. ``apb_pready`` is high only in the cycle in which
+a transfer completes. ``apb_paddr[1:0]``
 is ignored. An access to an unmapped address, or a write to a read-only
 register, completes with ``apb_pslverr`` high and changes nothing. A read
 then returns 0.

@@ -320,3 +320,123 @@ answered by an ordinary request. The reloaded set takes effect at once, and
 the sequencer starts no block until it has landed. The four-phase handshake
 returns to idle when either side is reset alone. The crossing-bus stages
 have no reset and follow their input in every cycle.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a rectangle of 1.6:1, wider east to west, sized for a starting
+utilization of 53%. Utilization is the standard-cell area of the netlist
+after scan replacement plus the SRAM area, over the core area. The table
+derives the core from the synthesized netlist of the run recorded as r04.
+
+.. table:: Outline derivation
+
+   ================================== ==========================================
+   Quantity                           Value
+   ================================== ==========================================
+   SRAMs                              8 x 702.83 x 136.97 um = 770,133 um2
+   cells after scan replacement       704,457 um2 (29,253 cells, 7,712 flops)
+   core area at 53%                   (704,457 + 770,133) / 0.53 = 2,782,245 um2
+   core at 1.6:1                      2110.08 x 1319.22 um (349 rows, 4396 sites)
+   utilization as built               52.97%
+   margins to the die                 19.2 um east and west, 7.56 um north and south
+   ================================== ==========================================
+
+9.2 SRAM columns
+----------------
+
+The SRAMs stand in two columns of four strips along the north edge, the
+forward column at the west side and the long-term column at the east side.
+Every SRAM pin lies on its lower edge in R0, so each column is built from two
+facing pairs with a pin channel between them.
+
+.. table:: Column from the north edge
+
+   ================= ================================ ============
+   Strip             Contents                         Height (um)
+   ================= ================================ ============
+   S0                SRAM, R0, pins down              136.97
+   pin channel A     registers of S0 and S1           100
+   S1                SRAM, MX, pins up                136.97
+   crossing channel  crossing bus and its stages      150
+   S2                SRAM, R0, pins down              136.97
+   pin channel B     registers of S2 and S3           100
+   S3                SRAM, MX, pins up                136.97
+   ================= ================================ ============
+
+Each column is 702.83 um wide, which leaves 704.42 um between them for the
+alignment logic and the lanes, and about 420 um below them for the current
+store (west), the blend and the output skid (east), and the sequencer and APB
+registers (middle). Each SRAM has an 8 um placement keep-out. The two
+crossing-bus stages are fenced at the west and east mouths of the crossing
+channels, and the rest of those channels is kept free of cells, so that the
+bus and the lanes' wires can pass.
+
+9.3 Pins
+--------
+
+Pins are placed by edge and interface. The crossing bus has 145 pins on each
+side, on Metal3 at two-track spacing (0.84 um), which take 121.8 um of the
+150 um crossing channel.
+
+.. table:: Pins by edge
+
+   ====== ================================================================ ======
+   Edge   Interfaces                                                       Pins
+   ====== ================================================================ ======
+   North  forward feed (west half of the centre), long-term feed (east)    272
+   West   current blocks, crossing-bus entry (at the crossing channel)     250
+   East   output, crossing-bus exit (at the crossing channel)              214
+   South  APB, clocks, resets, test                                        105
+   ====== ================================================================ ======
+
+10 Power grid
+=============
+
+Cell rails are on Metal1. The block's power pins are TopMetal1 straps of VDD
+and VSS, which feed the rails through via stacks. Metal5 straps cross every
+SRAM and join its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``).
+Signals route on Metal1 to Metal5 and never above. TopMetal2 is left to the
+chip. The static IR drop must stay within 3% of the supply on each rail,
+fed at the TopMetal1 pins.
+
+11 Clock tree, clock gating and scan
+====================================
+
+Both clock pins are on the south edge. The 16 SRAM clock pins hang on the
+core register tree, and they lead their registers by about 0.5 ns at the slow
+corner. The SRAM read path has about a nanosecond of slack at the slow corner,
+while the SRAM inputs need 0.85 to 1.05 ns of hold there (0.35 to 0.40 ns at
+the fast corner), far more than a flop's clock-to-output, so the lead helps
+both. Delay cells at the SRAM inputs fix the remaining hold in the pin
+channels. The IHP fanout limit of 8 applies to the tree too.
+
+Register banks are gated by the ``clock_gate`` wrapper around
+``sg13g2_slgcp_1``, whose test enable is ``scan_en``. Every flop is a scan
+flop. There are nine chains, eight on ``core_clk`` and one on ``apb_clk``, so
+that no chain mixes clocks. Flops are swapped after the floorplan and
+stitched by location after global placement. No chain ends on the first stage
+of a synchronizer. In mode ``shift`` the SRAMs are disabled by ``test_mode``.
+
+12 Sizes and budgets
+====================
+
+The planned size is about 31,000 standard cells. The locked ``cells`` figure
+of the sign-off limits is 62,000, and sign-off allows the synthesized netlist
+1.5 times that figure. L was set after the first synthesis to come nearest
+the planned size (run records r01 and r02).
+
+.. table:: Sizes
+
+   ============================== ================ =======================
+   Figure                         Value            Run
+   ============================== ================ =======================
+   lanes per reference (L)        5                r02
+   cells at synthesis             30,264 (trial)   r02
+   cells at synthesis, flow       30,905 (29,253   r04
+                                  without buffers)
+   registers                      7,712            r04
+   ============================== ================ =======================

@@ -89,7 +89,11 @@ module apb_regs
   logic       access_commit;
   logic       unused_address_bits;
 
-  assign setup     = apb_psel & ~apb_penable;
+  logic       access_valid;
+
+  // A setup phase that fell in reset is taken in the access phase instead,
+  // which then waits one cycle, so that no transfer completes undone.
+  assign setup     = apb_psel & (~apb_penable | ~access_valid);
   assign index     = apb_paddr[5:2];
   assign mapped    = (apb_paddr[11:6] == '0) & (index <= LAST_INDEX);
   assign read_only = (index == ID_INDEX) | (index == STATUS_INDEX);
@@ -105,12 +109,14 @@ module apb_regs
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       access_index  <= '0;
+      access_valid  <= 1'b0;
       access_read   <= 1'b0;
       access_write  <= 1'b0;
       access_error  <= 1'b0;
       access_commit <= 1'b0;
     end else begin
       access_index  <= index;
+      access_valid  <= setup;
       access_read   <= setup & ~apb_pwrite & ~refused;
       access_write  <= setup & apb_pwrite & ~refused;
       access_error  <= setup & refused;
@@ -230,6 +236,6 @@ module apb_regs
 
   assign apb_prdata  = access_read ? read_value : '0;
   assign apb_pslverr = access_error | (access_commit & busy);
-  assign apb_pready  = apb_rst_n;
+  assign apb_pready  = access_valid;
 
 endmodule

@@ -68,8 +68,22 @@ reason = "acknowledge, reload request and sticky framing bits, each through two 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.shadow", "u_apb_regs.shadow_valid"]
-to     = ["u_settings_sync.active"]
-reason = "shadow settings, held from the commit until the acknowledge and loaded only under the synchronized request"
+to     = ["u_settings_sync.active_q", "u_settings_sync.scale_k_q"]
+reason = "shadow settings, held from the commit until the acknowledge and loaded (k one cycle ahead of the tables) only under the synchronized request"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB addresses are word aligned, and bits 6 and 7 of the upper three bytes belong to no register field"
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[15]", "apb_prdata[23]", "apb_prdata[31]"]
+reason = "bit 7 of the upper three bytes is 0 in every register of the map, the identifier included"
 
 # ------------------------------------------------------------------
 # Power
