@@ -24,3 +24,12 @@ SYNTH_RUN   = $(SYNTH_EXE) tools/synth.tcl
 
 PNR_RUN     = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
 VIEW_RUN    = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -exit -no_splash -threads $(THREADS)
+
+# Stage figures run two corners side by side
+REPORT_RUN  = $(PNR_EXE) -exit -no_splash -threads $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_RUN   = EQCHECK_THREADS=4 tools/eqcheck.sh
