@@ -19,8 +19,9 @@ export RTL_SOURCES THREADS
 
 LOG_DIR = $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan macros pins scan pdn place stitch detail report \
-        check image ci-flow clean run
+.PHONY: all synth floorplan macros pins scan pdn place stitch detail cts groute droute \
+        final report stage-report check image ci ci-flow ci-function ci-equivalence \
+        ci-early clean run
 
 all: report
 
@@ -46,6 +47,9 @@ pdn:       $(FLOW_DIR)/5_pdn.odb
 place:     $(FLOW_DIR)/6_global_place.odb
 stitch:    $(FLOW_DIR)/7_stitch.odb
 detail:    $(FLOW_DIR)/8_detail_place.odb
+cts:       $(FLOW_DIR)/9_cts.odb
+groute:    $(FLOW_DIR)/10_global_route.odb
+droute:    $(FLOW_DIR)/11_detail_route.odb
 
 COMMON = flow/common.tcl flow/config.mk
 
@@ -57,6 +61,9 @@ $(FLOW_DIR)/5_pdn.odb: $(FLOW_DIR)/4_scan.odb flow/pdn_stage.tcl $(PDN_TCL) $(CO
 $(FLOW_DIR)/6_global_place.odb: $(FLOW_DIR)/5_pdn.odb flow/global_place.tcl $(COMMON)
 $(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/6_global_place.odb flow/scan_stitch.tcl $(COMMON)
 $(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/7_stitch.odb flow/detail_place.tcl $(COMMON)
+$(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/8_detail_place.odb flow/clock_tree.tcl flow/sram_clock.tcl $(COMMON)
+$(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/9_cts.odb flow/global_route.tcl $(COMMON)
+$(FLOW_DIR)/11_detail_route.odb: $(FLOW_DIR)/10_global_route.odb flow/detail_route.tcl $(COMMON)
 
 STAGE_SCRIPT = $(firstword $(filter flow/%.tcl,$(filter-out $(COMMON),$^)))
 
@@ -85,9 +92,181 @@ image: $(FLOW_DIR)/8_detail_place.odb flow/save_image.tcl
 
 ci-flow: $(FLOW_DIR)/7_stitch.odb
 
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_DIR = build/ci
+
+# Every step runs, and any failure fails the whole
+ci:
+	status=0; \
+	$(MAKE) ci-function || status=1; \
+	$(MAKE) ci-flow || status=1; \
+	$(MAKE) ci-equivalence || status=1; \
+	$(MAKE) ci-early || status=1; \
+	$(MAKE) check || status=1; \
+	exit $$status
+
+ci-function:
+	signoff run signoff/tnr.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+# The stitched netlist is written by the stitch stage itself
+ci-equivalence: $(FLOW_DIR)/7_stitch.odb
+	$(EQUIV_RUN) $(FLOW_DIR)/7_stitch.v $(SYNTH_DIR)/stages build/eqcheck
+
+ci-early: $(FLOW_DIR)/8_detail_place.odb
+	signoff run signoff/tnr.toml -j $(THREADS) --early $(FLOW_DIR)/8_detail_place.def --out $(CI_DIR)/early
+
+# ----------------------------------------------------------------------------
+# Final files
+# ----------------------------------------------------------------------------
+
+FINAL_FILES = $(FINAL_DIR)/tnr.def $(FINAL_DIR)/tnr.v $(FINAL_DIR)/tnr.gds
+
+final: $(FINAL_FILES) $(FINAL_DIR)/tnr.png
+
+$(FINAL_FILES) &: $(FLOW_DIR)/11_detail_route.odb flow/final.tcl $(COMMON)
+	mkdir -p $(FINAL_DIR)
+	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOG_DIR)/12_final.log
+
+$(FINAL_DIR)/tnr.png: $(FINAL_DIR)/tnr.def flow/save_final_image.tcl
+	$(VIEW_RUN) flow/save_final_image.tcl 2>&1 | tee $(LOG_DIR)/12_image.log
+
+# ----------------------------------------------------------------------------
+# Stage figures
+# ----------------------------------------------------------------------------
+
+# Each stage from the tree on is timed in mode func, one corner a session
+STAGE_PARASITICS = 9_cts:placement 10_global_route:global_routing \
+                   11_detail_route:extraction
+
+stage-report: $(foreach stage,$(STAGE_PARASITICS),$(FLOW_DIR)/reports/$(word 1,$(subst :, ,$(stage)))/summary_slow.txt)
+
+define stage_report_rule
+$(FLOW_DIR)/reports/$(1)/summary_slow.txt: $(FLOW_DIR)/$(1).odb flow/report_stage.tcl flow/sram_clock.tcl \
+                                           $(FUNC_SDC_FILE) $(COMMON)
+	mkdir -p $(FLOW_DIR)/reports/$(1)
+	REPORT_STAGE=$(1) REPORT_CORNER=fast REPORT_PARASITICS=$(2) \
+	  $(REPORT_RUN) flow/report_stage.tcl > $(LOG_DIR)/report_$(1)_fast.log 2>&1 & \
+	fast_job=$$$$!; slow=0; fast=0; \
+	REPORT_STAGE=$(1) REPORT_CORNER=slow REPORT_PARASITICS=$(2) \
+	  $(REPORT_RUN) flow/report_stage.tcl > $(LOG_DIR)/report_$(1)_slow.log 2>&1 || slow=$$$$?; \
+	wait $$$$fast_job || fast=$$$$?; \
+	tail -n 30 $(LOG_DIR)/report_$(1)_slow.log $(LOG_DIR)/report_$(1)_fast.log; \
+	test $$$$slow -eq 0 && test $$$$fast -eq 0
+endef
+$(foreach stage,$(STAGE_PARASITICS),$(eval $(call stage_report_rule,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))))))
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(FINAL_DIR) $(CI_DIR) build/eqcheck
 
 # A script of one's own with the flow's settings, such as a look at a stage
 run:
 	$(PNR_RUN) $(SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Simulation checks
+# ----------------------------------------------------------------------------
+
+include tools/sim.mk
+
+.PHONY: scan-sim reset-sim sim-faults
+
+SIM_DIR        ?= build/sim
+SIM_JOBS       ?= 3
+SIM_TIME_LIMIT ?= 600
+
+CELL_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT_DIR)/sg13g2_sram/verilog/$(SRAM_MASTER).v \
+              $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Scan shift through every chain of the stitched netlist
+SCAN_STAGE        ?= $(FLOW_DIR)/7_stitch.odb
+SCAN_NETLIST      ?= $(SCAN_STAGE:.odb=.v)
+SCAN_DIR          ?= $(SIM_DIR)/scan
+SCAN_SEED         ?= 1
+SCAN_RESET_STAGES ?= *_reset_sync.u_sync.*
+SCAN_PLUSARGS      = +sdf=$(SCAN_DIR)/clock_to_output.sdf +seed=$(SCAN_SEED)
+
+scan-sim: $(SCAN_STAGE)
+	mkdir -p $(SCAN_DIR)
+	python3 tests/scan/trace_chains.py $(SCAN_NETLIST) --models $(CELL_MODELS) --top $(DESIGN_NAME) \
+	  --chains $(words $(SCAN_CHAIN_CLOCKS)) --scan-in $(SCAN_IN_PORT) --scan-out $(SCAN_OUT_PORT) \
+	  --clocks core_clk apb_clk --sync-stage '$(SCAN_RESET_STAGES)' \
+	  --include $(SCAN_DIR)/scan_chains.svh --sdf $(SCAN_DIR)/clock_to_output.sdf \
+	  --report $(SCAN_DIR)/scan_chains.txt
+	printf '%s\n' $(CELL_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	timeout $(SIM_TIME_LIMIT) $(call SIM_RUN,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR),$(SCAN_PLUSARGS)) \
+	  2>&1 | tee $(SCAN_DIR)/scan_shift.log
+	grep -q '^SCAN SHIFT PASS$$' $(SCAN_DIR)/scan_shift.log
+
+# RTL bench from X, for the runs of tb/runs.txt that reset a domain
+RESET_TESTS   ?= registers resets apb_sweep mixed
+RESET_DIR     ?= $(SIM_DIR)/reset
+BENCH_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+RESET_RUNS    := $(shell awk -v tests=' $(RESET_TESTS) ' '{ run = $$0; gsub(/ /, "", run); \
+                   test = $$1; sub(/^\+test=/, "", test); if (index(tests, " " test " ")) print run }' tb/runs.txt)
+RESET_MISSING  = $(strip $(foreach test,$(RESET_TESTS),$(if $(filter +test=$(test) +test=$(test)+%,$(RESET_RUNS)),,$(test))))
+reset_name     = $(subst =,_,$(subst +,_,$(patsubst +%,%,$(1))))
+RESET_LOGS     = $(foreach run,$(RESET_RUNS),$(RESET_DIR)/$(call reset_name,$(run)).log)
+
+reset-sim:
+	$(if $(RESET_MISSING),@echo "reset-sim: no run of $(RESET_MISSING) in tb/runs.txt"; exit 1)
+	mkdir -p $(RESET_DIR)
+	rm -f $(RESET_DIR)/*.log $(RESET_DIR)/*.run
+	printf '%s\n' $(CELL_MODELS) $(RTL_SOURCES) $(BENCH_SOURCES) > $(RESET_DIR)/files.f
+	$(MAKE) --no-print-directory --output-sync=target -k -j $(SIM_JOBS) $(RESET_LOGS)
+	@echo "reset-sim: $(words $(RESET_LOGS)) runs passed"
+
+define reset_run_rule
+$(RESET_DIR)/$(call reset_name,$(1)).log:
+	timeout $(SIM_TIME_LIMIT) $$(call SIM_RUN,$(RESET_DIR)/files.f,tnr_tb,,$(subst +, +,$(1))) \
+	  > $$@.run 2>&1 || { tail -n 20 $$@.run; exit 1; }
+	grep '^SUMMARY' $$@.run
+	grep -q '^BENCH PASS$$$$' $$@.run || { grep -m 10 '^ERROR' $$@.run; exit 1; }
+	mv $$@.run $$@
+endef
+$(foreach run,$(RESET_RUNS),$(eval $(call reset_run_rule,$(run))))
+
+# Both checks on bad inputs, each of which must fail for its own reason
+FAULT_DIR   ?= $(SIM_DIR)/faults
+SCAN_FAULTS  = cut:trace cross:trace bypass:shift gate:shift unknown:shift
+FAULT_TRACE  = ^trace_chains: chain
+FAULT_SHIFT  = ^SCAN SHIFT FAIL$$
+RESET_FAULT  = unknown control output
+FAULT_RTL    = $(patsubst rtl/out_skid.sv,$(FAULT_DIR)/out_skid.sv,$(RTL_SOURCES))
+
+sim-faults: $(SCAN_STAGE)
+	mkdir -p $(FAULT_DIR)
+	@status=0; \
+	for entry in $(SCAN_FAULTS); do \
+	  fault=$${entry%%:*}; \
+	  if [ $${entry#*:} = trace ]; then reason='$(FAULT_TRACE)'; else reason='$(FAULT_SHIFT)'; fi; \
+	  python3 tests/scan/inject_fault.py $(SCAN_NETLIST) $$fault $(FAULT_DIR)/$$fault.v \
+	    --models $(CELL_MODELS) --top $(DESIGN_NAME) --chains $(words $(SCAN_CHAIN_CLOCKS)) || exit 1; \
+	  if $(MAKE) --no-print-directory scan-sim SCAN_STAGE= SCAN_NETLIST=$(FAULT_DIR)/$$fault.v \
+	       SCAN_DIR=$(FAULT_DIR)/$$fault > $(FAULT_DIR)/$$fault.log 2>&1; then \
+	    echo "sim-faults: scan-sim passed with fault $$fault"; status=1; \
+	  elif grep -q "$$reason" $(FAULT_DIR)/$$fault.log; then \
+	    echo "sim-faults: scan-sim failed with fault $$fault"; \
+	    grep -m 3 -E "$$reason|^MISMATCH" $(FAULT_DIR)/$$fault.log; \
+	  else \
+	    echo "sim-faults: scan-sim failed with fault $$fault, but not on '$$reason'"; status=1; \
+	  fi; \
+	done; \
+	sed "/head_flags  <= '0;/d" rtl/out_skid.sv > $(FAULT_DIR)/out_skid.sv; \
+	if cmp -s rtl/out_skid.sv $(FAULT_DIR)/out_skid.sv; then \
+	  echo "sim-faults: no reset of head_flags in rtl/out_skid.sv"; status=1; \
+	elif $(MAKE) --no-print-directory reset-sim RESET_TESTS=resets SIM_DIR=$(FAULT_DIR) \
+	       RTL_SOURCES="$(FAULT_RTL)" > $(FAULT_DIR)/reset.log 2>&1; then \
+	  echo "sim-faults: reset-sim passed without the reset of head_flags"; status=1; \
+	elif grep -q '$(RESET_FAULT)' $(FAULT_DIR)/reset.log; then \
+	  echo "sim-faults: reset-sim failed without the reset of head_flags"; \
+	  grep -m 3 '$(RESET_FAULT)' $(FAULT_DIR)/reset.log; \
+	else \
+	  echo "sim-faults: reset-sim failed without the reset of head_flags, but not on '$(RESET_FAULT)'"; status=1; \
+	fi; \
+	exit $$status

@@ -2,16 +2,28 @@
 # common.tcl  Views, constraints and stage files
 # ----------------------------------------------------------------------------
 
-set flow_dir $::env(FLOW_DIR)
+set flow_dir    $::env(FLOW_DIR)
+set stage_start [clock seconds]
 
-proc load_views {} {
+# Placement times the slow corner alone. From the clock tree on, both
+# corners are loaded, so that repair sees hold at the fast one.
+proc load_views {{corners slow}} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
   foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
   }
-  foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib $::env(SLOW_LIB_FILES) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -32,10 +44,15 @@ proc check_constraints {} {
   }
 }
 
-proc load_stage {name} {
-  load_views
+# A stage behind the tree sets clock_tree_built before it loads, so that
+# the port delays count from the tree's mean arrival
+proc load_stage {name {corners slow}} {
+  load_views $corners
   read_db $::flow_dir/$name.odb
   read_constraints $::env(SDC_FILE)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::env(SET_RC_TCL)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
@@ -43,6 +60,8 @@ proc load_stage {name} {
 proc save_stage {name} {
   write_db $::flow_dir/$name.odb
   write_def $::flow_dir/$name.def
+  write_verilog $::flow_dir/$name.v
+  puts [format "stage %s: %d s" $name [expr {[clock seconds] - $::stage_start}]]
 }
 
 proc find_site {name} {

@@ -13,8 +13,10 @@ export KIT_DIR         ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 export SRAM_MASTER      = RM_IHPSG13_2P_256x32_c2_bm_bist
 
-export TECH_LEF         = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export SC_LEF           = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Sign-off reads the platform's technology and cell LEFs, whose via rules
+# differ from the kit's, so the layout is built on them too
+export TECH_LEF         = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF           = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS  = $(KIT_DIR)/sg13g2_sram/lef/$(SRAM_MASTER).lef
 
 # The SRAM's fast view is characterized at -55 C, the cells' at -40 C
@@ -125,3 +127,53 @@ export SUPPLY_PIN_LAYER  = TopMetal1
 # Share of each layer held back from the global router, which also spares
 # the detailed router where Metal2 crowds
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree's leaves too. With 150 um
+# between buffers the tree took over 30 levels and 2.6 to 4.1 ns of
+# latency, more under a skew limit, which the reset pins' maximum delay
+# cannot spare. At 300 um and without a skew limit it takes 16 levels.
+export CTS_CLUSTER_SIZE    = 8
+export CTS_BUF_DISTANCE    = 300
+export CTS_CELL_PREFIX     = clkbuf_
+
+# The SRAM clock pins lead their registers, which gives the read path time
+# and takes part of the SRAM input hold off the delay cells
+export SRAM_CLOCK_PINS           = A_CLK B_CLK
+export SRAM_CLOCK_LEAD           = 0.5
+export SRAM_CLOCK_LEAD_TOLERANCE = 0.05
+export SRAM_CLOCK_BUFFER         = sg13g2_buf_4
+export SRAM_CLOCK_BUFFER_DELAY   = 0.12
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+export SETUP_SLACK_MARGIN  = 0.0
+export HOLD_SLACK_MARGIN   = 0.1
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+export ANTENNA_DIODE  = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+
+# ----------------------------------------------------------------------------
+# Final files
+# ----------------------------------------------------------------------------
+
+export FINAL_DIR   = build/final
+export GDS_TECH    = $(PLATFORM_DIR)/sg13g2.lyt
+export GDS_FILES   = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                     $(KIT_DIR)/sg13g2_sram/gds/$(SRAM_MASTER).gds
+export IMAGE_WIDTH = 1000

@@ -7,6 +7,10 @@ source flow/common.tcl
 load_stage 7_stitch
 check_constraints
 
+# Every port that switches gets a buffer of its own, which repair keeps
+set_opt_config -keep_port_buffers 1
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -82,6 +82,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch $::env(TRACK_PITCH_X) \
     -y_offset 0 -y_pitch $::env(TRACK_PITCH_Y)
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 
 save_stage 1_floorplan

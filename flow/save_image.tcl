@@ -10,6 +10,6 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(FLOW_DIR)/8_detail_place.def
 
 file mkdir $::env(FLOW_DIR)/images
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
+# Display controls take effect only with the GUI, which writes no image when
+# offscreen, so the picture shows every layer
 save_image -resolution 1.0 $::env(FLOW_DIR)/images/8_detail_place.png

@@ -31,6 +31,65 @@ proc output_net {inst} {
   return $net
 }
 
+proc is_buffer {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm A] ne "NULL" && [$master findMTerm X] ne "NULL" &&
+    [llength [$master getMTerms]] == 4}]
+}
+
+# Synthesis shares one tie cell between the scan outputs and constant
+# inputs elsewhere, and placement may buffer it. Once the port is gone, the
+# buffers are taken out and their loads moved onto the tie net. The net
+# still carries the port's name, which the written netlist would turn into
+# a second driver of the port, so a net with loads left is renamed and one
+# without is removed with its tie cell.
+proc release_tie_net {net port_name} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  while {[llength $buffers] > 0} {
+    set buffer [lindex $buffers 0]
+    set buffers [lrange $buffers 1 end]
+    set out_net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    if {$out_net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$out_net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+    foreach bterm [$out_net getBTerms] {
+      $bterm disconnect
+      $bterm connect $net
+    }
+    odb::dbNet_destroy $out_net
+  }
+
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    puts "$port_name: tie cell removed"
+  } elseif {[$::block findBTerm [$net getName]] ne "NULL"} {
+    $net rename "[string map {[ _ ] {}} [$net getName]]_tie"
+    puts "$port_name: tie net kept for $loads loads as [$net getName]"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops by clock
 # ----------------------------------------------------------------------------
@@ -149,18 +208,7 @@ foreach chain [lsort -integer [dict keys $order]] {
   set tie_net [$out_port getNet]
   $out_port disconnect
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-    set loads 0
-    foreach iterm [$tie_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach iterm [$tie_net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-      odb::dbNet_destroy $tie_net
-    }
+    release_tie_net $tie_net [$out_port getName]
   }
   $out_port connect $previous
 

@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------------------
+# final.tcl  Final DEF, netlist and GDS
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source flow/common.tcl
+
+load_stage 11_detail_route
+
+set final_dir $::env(FINAL_DIR)
+file mkdir $final_dir
+
+# The files are written before any extraction, which drops the router's
+# patches
+write_def     $final_dir/$::env(DESIGN_NAME).def
+write_verilog $final_dir/$::env(DESIGN_NAME).v
+# The SRAM's GDS holds four empty edge and corner cells of its bit array
+write_gds -tech $::env(GDS_TECH) -cells $::env(GDS_FILES) \
+  -allow_empty {^RM_IHPSG13_2P_BITKIT_16x2_.*$} \
+  $final_dir/$::env(DESIGN_NAME).gds
