@@ -106,14 +106,16 @@ ci:
 	$(MAKE) ci-equivalence || status=1; \
 	$(MAKE) ci-early || status=1; \
 	$(MAKE) check || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) reset-sim || status=1; \
 	exit $$status
 
 ci-function:
-	signoff run signoff/tnr.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run signoff/tnr.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 
 # The stitched netlist is written by the stitch stage itself
 ci-equivalence: $(FLOW_DIR)/7_stitch.odb
-	$(EQUIV_RUN) $(FLOW_DIR)/7_stitch.v $(SYNTH_DIR)/stages build/eqcheck
+	$(EQUIV_RUN) $(FLOW_DIR)/7_stitch.v $(SYNTH_DIR)/stages build/equivalence
 
 ci-early: $(FLOW_DIR)/8_detail_place.odb
 	signoff run signoff/tnr.toml -j $(THREADS) --early $(FLOW_DIR)/8_detail_place.def --out $(CI_DIR)/early
@@ -159,7 +161,7 @@ endef
 $(foreach stage,$(STAGE_PARASITICS),$(eval $(call stage_report_rule,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))))))
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(FINAL_DIR) $(CI_DIR) build/eqcheck
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(FINAL_DIR) $(CI_DIR) build/equivalence
 
 # A script of one's own with the flow's settings, such as a look at a stage
 run:
