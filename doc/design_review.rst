@@ -90,7 +90,8 @@ block or lose data. Minor ones are wrong figures or rules.
      - serious
      - With ``test_mode`` high the reset synchronizers pass the pins straight
        through.
-     - scan shift simulation through every chain (not yet built)
+     - ``scan-sim`` (two patterns through all nine chains, a 0 held at every
+       reset synchronizer stage)
    * - 8
      - The feed rule was given as 75% overall, but the last 32 lines of a
        column must arrive within 40 cycles.
@@ -121,7 +122,8 @@ block or lose data. Minor ones are wrong figures or rules.
      - minor
      - The SRAM clocks lead their registers by about 0.5 ns, and delay cells
        in the pin channels fix the rest.
-     - hold at both corners in the whole sign-off run (not yet run)
+     - hold at both corners in the whole sign-off run (r05: +0.068 ns at the
+       fast corner), SRAM clock lead in the run record r04
    * - 13
      - The cell ceiling was misstated.
      - minor

@@ -440,3 +440,91 @@ the planned size (run records r01 and r02).
                                   without buffers)
    registers                      7,712            r04
    ============================== ================ =======================
+
+13 Verification and sign-off
+============================
+
+13.1 Testbench
+--------------
+
+The self-checking testbench checks every output block, data and sideband,
+against the reference model, and checks the output protocol, the crossing-bus
+latency, the readies during and after each reset and every control output
+for unknown values in every cycle. Each run has a watchdog and fails if it
+checks no block. The runs are listed below.
+
+.. table:: Testbench runs
+
+   ======================== ==============================================================
+   Run                      Cases
+   ======================== ==============================================================
+   ``workload``             three rows of 1920 samples, feeds and output always ready,
+                            throughput figure and the activity for power
+   ``stalls``               random output ready, a TVALID-first slave, a 200-cycle stall
+                            at a frame's last block after a commit
+   ``backpressure``         gaps on every input, feeds paced at the feed rule
+   ``rows``                 two rows of 1920 and two of 960, next row's block waiting
+   ``clamp``                vectors at and beyond every window edge, both references,
+                            even and odd blocks
+   ``ties``                 content that makes candidates tie
+   ``registers``            reset values, read-back, weight saturation, unmapped and
+                            read-only accesses, BUSY and refused commits, commits at frame
+                            starts, framing bits, APB transfers set up in reset
+   ``resets`` (two seeds)   each reset alone in a block and in a column, an access in the
+                            first ready cycle, both resets together at the minimum
+                            length, random start state, resync on row tags near a row end,
+                            reload of the committed set
+   ``apb_sweep``            an APB reset at each of 63 points of one settings transfer
+   ``mixed`` (two seeds)    random mixture of the cases above
+   ======================== ==============================================================
+
+The RTL also asserts that the output skid never overflows and that no SRAM
+read and write meet on one word at one edge.
+
+13.2 Checks of the project's own
+--------------------------------
+
+The checks below cover targets that the sign-off command does not measure.
+Each was seen to fail on a bad input.
+
+.. table:: Project checks
+
+   ================== =============================================================
+   Make target        Check
+   ================== =============================================================
+   ``check``          placed design against the floorplan and scan targets:
+                      utilization, aspect ratio, SRAM keep-outs and orientation,
+                      pin sides, routing layers, nine clock-pure chains
+   ``scan-sim``       shift of two patterns through all nine chains of the stitched
+                      netlist, with a 0 held at every reset synchronizer stage
+   ``reset-sim``      the reset runs of the testbench in the four-state simulator,
+                      so that no control output is unknown after reset
+   ================== =============================================================
+
+13.3 Sign-off
+-------------
+
+The level ``tnr`` is signed off by the sign-off command with the
+configuration of the sign-off folder, which includes the locked limits. The
+modes are ``func`` and ``shift``, timed at the slow, typical and fast corners
+with extracted parasitics and 5% OCV.
+
+14 RTL freeze
+=============
+
+The RTL is frozen at commit 14334e2, the RTL of the first whole sign-off run
+that passed its checks (run r05). The outline is frozen with it, as below.
+
+.. table:: Frozen outline
+
+   ============================== ============================================
+   Figure                         Value
+   ============================== ============================================
+   die                            2148.48 x 1334.34 um, 2,866,803 um2
+   core                           2110.08 x 1319.22 um, 2,783,660 um2
+   starting utilization           52.97% (704,457 um2 of cells after scan
+                                  replacement and 770,133 um2 of SRAMs)
+   ============================== ============================================
+
+From the freeze on, a change of the RTL needs a reason from a report, a
+review or a failing test, given in its commit.

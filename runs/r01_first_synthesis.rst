@@ -2,9 +2,9 @@
 .. r01_first_synthesis.rst  First cell counts and the choice of LANES
 .. ----------------------------------------------------------------------------
 
-===============================
+================================
 r01, r02: first synthesis counts
-===============================
+================================
 
 1 Runs
 ======
