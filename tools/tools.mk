@@ -23,6 +23,9 @@ SYNTH_RUN   = $(SYNTH_EXE) tools/synth.tcl
 # ----------------------------------------------------------------------------
 
 PNR_RUN     = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
+
+# Steps that use the router's own commands, sourced by the layout scripts
+export ROUTER_STEPS_TCL = tools/router_steps.tcl
 VIEW_RUN    = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -exit -no_splash -threads $(THREADS)
 
 # Stage figures run two corners side by side
