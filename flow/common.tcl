@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------------
 
 set flow_dir    $::env(FLOW_DIR)
+
+source $::env(ROUTER_STEPS_TCL)
 set stage_start [clock seconds]
 
 # Placement times the slow corner alone. From the clock tree on, both

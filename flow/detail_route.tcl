@@ -32,7 +32,7 @@ if {$antennas > 0} {
   check_antennas -report_file $reports/antenna.rpt
 }
 
-check_wiring
+check_routed_wiring
 detailed_route -check_only -output_drc $reports/detail_route_drc_final.rpt
 
 save_stage 11_detail_route

@@ -15,6 +15,6 @@ file mkdir $final_dir
 write_def     $final_dir/$::env(DESIGN_NAME).def
 write_verilog $final_dir/$::env(DESIGN_NAME).v
 # The SRAM's GDS holds four empty edge and corner cells of its bit array
-write_gds -tech $::env(GDS_TECH) -cells $::env(GDS_FILES) \
-  -allow_empty {^RM_IHPSG13_2P_BITKIT_16x2_.*$} \
+write_layout_gds $::env(GDS_TECH) $::env(GDS_FILES) \
+  {^RM_IHPSG13_2P_BITKIT_16x2_.*$} \
   $final_dir/$::env(DESIGN_NAME).gds

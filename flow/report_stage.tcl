@@ -42,7 +42,7 @@ switch $::env(REPORT_PARASITICS) {
     estimate_parasitics -global_routing
   }
   extraction {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
   }
   default {
     error "unknown parasitics $::env(REPORT_PARASITICS)"
