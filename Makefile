@@ -272,3 +272,56 @@ sim-faults: $(SCAN_STAGE)
 	  echo "sim-faults: reset-sim failed without the reset of head_flags, but not on '$(RESET_FAULT)'"; status=1; \
 	fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Pictures for the documents
+# ----------------------------------------------------------------------------
+
+# Downscaled to 900 pixels and 64 colours, so that they stay small in git
+DOC_IMAGES = doc/images/tnr_placed.png doc/images/tnr_routed.png
+
+pictures: $(FLOW_DIR)/images/8_detail_place.png $(FINAL_DIR)/tnr.png
+	mkdir -p doc/images
+	convert $(FLOW_DIR)/images/8_detail_place.png -resize 900x -colors 64 PNG8:doc/images/tnr_placed.png
+	convert $(FINAL_DIR)/tnr.png -resize 900x -colors 64 PNG8:doc/images/tnr_routed.png
+
+$(FLOW_DIR)/images/8_detail_place.png: $(FLOW_DIR)/8_detail_place.odb flow/save_image.tcl
+	$(MAKE) image
+
+# ----------------------------------------------------------------------------
+# Checks of the final files
+# ----------------------------------------------------------------------------
+
+.PHONY: check-xbus check-stall report-stall check-routed
+
+CHECK_DIR     ?= build/checks
+CHECK_NETLIST ?= $(FINAL_DIR)/tnr.v
+ROUTED_DEF    ?= $(FINAL_DIR)/tnr.def
+STALL_CORNERS ?= slow fast
+
+# These read the final files as they stand and never rebuild them, so a
+# missing file fails the check
+check-xbus: scripts/check_xbus_latency.tcl scripts/netlist_walk.tcl
+	mkdir -p $(CHECK_DIR)
+	CHECK_NETLIST=$(CHECK_NETLIST) $(VIEW_RUN) scripts/check_xbus_latency.tcl 2>&1 | tee $(CHECK_DIR)/xbus.log
+
+check-stall: scripts/check_stall_stage.tcl scripts/netlist_walk.tcl
+	mkdir -p $(CHECK_DIR)
+	CHECK_NETLIST=$(CHECK_NETLIST) $(VIEW_RUN) scripts/check_stall_stage.tcl 2>&1 | tee $(CHECK_DIR)/stall_stage.log
+
+# One corner a session, both run even when the first fails
+report-stall: scripts/report_stall_path.tcl scripts/netlist_walk.tcl
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/stall_path*.txt
+	status=0; \
+	for corner in $(STALL_CORNERS); do \
+	  STALL_DEF=$(ROUTED_DEF) STALL_CORNER=$$corner STALL_REPORT=$(CHECK_DIR)/stall_path_$$corner.txt \
+	    STALL_SPEF=$(CHECK_DIR)/stall_path_$$corner.spef \
+	    $(VIEW_RUN) scripts/report_stall_path.tcl > $(CHECK_DIR)/stall_path_$$corner.log 2>&1 || status=1; \
+	  tail -n 12 $(CHECK_DIR)/stall_path_$$corner.log; \
+	done; \
+	cat $(foreach corner,$(STALL_CORNERS),$(CHECK_DIR)/stall_path_$(corner).txt) > $(CHECK_DIR)/stall_path.txt || status=1; \
+	exit $$status
+
+check-routed: scripts/check_floorplan.tcl
+	CHECK_DEF=$(ROUTED_DEF) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) $(VIEW_RUN) scripts/check_floorplan.tcl
