@@ -19,7 +19,7 @@ export RTL_SOURCES THREADS
 
 LOG_DIR = $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan macros pins scan pdn place stitch detail cts groute droute \
+.PHONY: all synth floorplan macros pins scan pdn place stitch detail cts groute droute ci-layout pictures \
         final report stage-report check image ci ci-flow ci-function ci-equivalence \
         ci-early clean run
 
@@ -108,7 +108,12 @@ ci:
 	$(MAKE) check || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-sim || status=1; \
+	$(MAKE) ci-layout || status=1; \
 	exit $$status
+
+# The routed design and the checks of its netlist and stall path
+ci-layout: final
+	$(MAKE) check-routed check-xbus check-stall report-stall
 
 ci-function:
 	signoff run signoff/tnr.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function

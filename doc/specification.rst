@@ -275,10 +275,11 @@ until columns 0 to 3 of the new row are written.
 7 Output stall
 ==============
 
-``out_tready`` is registered at the port. The hold is set when the registered
-``out_tready`` is low and the skid will hold a beat after the current cycle.
-It freezes every pipeline register, every SRAM read (port B enables low), the
-weight lookups, the sequencer and the output packer in the next cycle. The
+``out_tready`` is registered at the port by the hold registers themselves.
+The hold is set when ``out_tready`` is low and the skid will hold a beat after
+the current cycle. It freezes every pipeline register, every SRAM read (port B
+enables low), the weight lookups, the sequencer and the output packer in the
+next cycle, so no enable is more than one register stage from the port. The
 current-store input, the window writers, the crossing bus and APB keep running.
 The skid term lets a slave that raises TREADY only after TVALID see the beat
 that it waits for. The SRAM output keeps its last read while no read is
@@ -499,6 +500,13 @@ Each was seen to fail on a bad input.
                       netlist, with a 0 held at every reset synchronizer stage
    ``reset-sim``      the reset runs of the testbench in the four-state simulator,
                       so that no control output is unknown after reset
+   ``check-routed``   the floorplan check on the routed design
+   ``check-xbus``     every crossing-bus bit through exactly two reset-free flops
+                      on ``core_clk`` in the final netlist
+   ``check-stall``    every pipeline clock gate, SRAM read enable and frozen
+                      register one register stage from ``out_tready``
+   ``report-stall``   worst slack and transition of the stall path at the slow
+                      and fast corners, with extracted parasitics
    ================== =============================================================
 
 13.3 Sign-off
