@@ -24,6 +24,7 @@ tree. Cells count standard cells and SRAMs.
    r03    before 7456a25, draft blend, L = 5      detailed place  +0.881   0        -0.61    283 tracks n/a    1,335,521   28,444
    r04    14334e2, flow of 0794a9c                detailed route  +0.175   0        +0.081   none       0      812,189     41,535
    r05    14334e2, flow of 0794a9c                sign-off run    +0.278   0        +0.068   none       0      812,145     41,529
+   r06    14334e2, flow of 0794a9c                sign-off PASS   +0.278   0        +0.068   none       0      812,145     41,529
    ====== ======================================= =============== ======== ======== ======== ========== ====== =========== ========
 
 In r04 the hold figure is at the fast corner, and the overflow column counts
@@ -33,4 +34,6 @@ sign-off command's worst over both modes and all three corners, and area and
 cells are its placed figures without fill.
 
 Records: ``r01_first_synthesis.rst`` (r01 and r02), ``r03_first_placement.rst``,
-``r04_first_route.rst``, ``r05_first_signoff.rst``.
+``r04_first_route.rst``, ``r05_first_signoff.rst``, ``r06_signoff_pass.rst``.
+The figures of r06 are recorded in ``signoff.csv``, written by the sign-off
+command's ``--record``.
