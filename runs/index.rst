@@ -25,6 +25,7 @@ tree. Cells count standard cells and SRAMs.
    r04    14334e2, flow of 0794a9c                detailed route  +0.175   0        +0.081   none       0      812,189     41,535
    r05    14334e2, flow of 0794a9c                sign-off run    +0.278   0        +0.068   none       0      812,145     41,529
    r06    14334e2, flow of 0794a9c                sign-off PASS   +0.278   0        +0.068   none       0      812,145     41,529
+   r07    14334e2, flow of 349970a                sign-off PASS   +0.278   0        +0.068   none       0      812,145     41,529
    ====== ======================================= =============== ======== ======== ======== ========== ====== =========== ========
 
 In r04 the hold figure is at the fast corner, and the overflow column counts

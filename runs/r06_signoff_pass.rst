@@ -62,6 +62,11 @@ Later commits moved the router's own commands into ``tools/`` and added
 checks and CI steps. A rebuild after that change gave the same netlist, DEF
 and GDS, so the figures above still hold for the layout that the flow builds.
 
+A whole run in the project's own tree (r07, same netlist, DEF and GDS,
+flow of 349970a) then gave ``SIGNOFF PASS tnr: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``, with ``lock`` passed and ``record`` passed
+(16 of 16 figures within 2% of signoff.csv).
+
 3 Not checked
 =============
 
