@@ -16,3 +16,9 @@ proc check_routed_wiring {} {
 proc write_layout_gds {tech cells allow_empty file} {
   write_gds -tech $tech -cells $cells -allow_empty $allow_empty $file
 }
+
+# Wire estimates that follow the extraction rules rather than the
+# per-layer values of set_layer_rc
+proc estimate_from_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
