@@ -19,7 +19,7 @@ export RTL_SOURCES THREADS
 
 LOG_DIR = $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan macros pins scan pdn place stitch detail cts groute droute ci-layout pictures \
+.PHONY: all synth floorplan macros pins scan pdn place stitch detail cts groute droute eco ci-layout pictures \
         final report stage-report check image ci ci-flow ci-function ci-equivalence \
         ci-early clean run
 
@@ -50,6 +50,7 @@ detail:    $(FLOW_DIR)/8_detail_place.odb
 cts:       $(FLOW_DIR)/9_cts.odb
 groute:    $(FLOW_DIR)/10_global_route.odb
 droute:    $(FLOW_DIR)/11_detail_route.odb
+eco:       $(FLOW_DIR)/12_eco.odb
 
 COMMON = flow/common.tcl flow/config.mk
 
@@ -64,6 +65,10 @@ $(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/7_stitch.odb flow/detail_place.tcl $
 $(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/8_detail_place.odb flow/clock_tree.tcl flow/sram_clock.tcl $(COMMON)
 $(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/9_cts.odb flow/global_route.tcl $(COMMON)
 $(FLOW_DIR)/11_detail_route.odb: $(FLOW_DIR)/10_global_route.odb flow/detail_route.tcl $(COMMON)
+$(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/11_detail_route.spef flow/eco.tcl $(COMMON)
+
+$(FLOW_DIR)/11_detail_route.spef: $(FLOW_DIR)/11_detail_route.odb flow/extract_stage.tcl $(COMMON)
+	EXTRACT_STAGE=11_detail_route $(PNR_RUN) flow/extract_stage.tcl 2>&1 | tee $(LOG_DIR)/11_extract.log
 
 STAGE_SCRIPT = $(firstword $(filter flow/%.tcl,$(filter-out $(COMMON),$^)))
 
@@ -129,11 +134,11 @@ ci-early: $(FLOW_DIR)/8_detail_place.odb
 # Final files
 # ----------------------------------------------------------------------------
 
-FINAL_FILES = $(FINAL_DIR)/tnr.def $(FINAL_DIR)/tnr.v $(FINAL_DIR)/tnr.gds
+FINAL_FILES = $(FINAL_DIR)/tnr.odb $(FINAL_DIR)/tnr.def $(FINAL_DIR)/tnr.v $(FINAL_DIR)/tnr.gds
 
 final: $(FINAL_FILES) $(FINAL_DIR)/tnr.png
 
-$(FINAL_FILES) &: $(FLOW_DIR)/11_detail_route.odb flow/final.tcl $(COMMON)
+$(FINAL_FILES) &: $(FLOW_DIR)/12_eco.odb flow/final.tcl $(COMMON)
 	mkdir -p $(FINAL_DIR)
 	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOG_DIR)/12_final.log
 
@@ -146,7 +151,7 @@ $(FINAL_DIR)/tnr.png: $(FINAL_DIR)/tnr.def flow/save_final_image.tcl
 
 # Each stage from the tree on is timed in mode func, one corner a session
 STAGE_PARASITICS = 9_cts:placement 10_global_route:global_routing \
-                   11_detail_route:extraction
+                   11_detail_route:extraction 12_eco:extraction
 
 stage-report: $(foreach stage,$(STAGE_PARASITICS),$(FLOW_DIR)/reports/$(word 1,$(subst :, ,$(stage)))/summary_slow.txt)
 

@@ -57,6 +57,13 @@ proc load_stage {name {corners slow}} {
   }
   source $::env(SET_RC_TCL)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+  # From the tree on, estimates follow the extraction rules. With the
+  # per-layer values alone, fast-corner hold on global routes read up to
+  # 40 ps away from the extracted figure, and hold repair stopped short.
+  if {[llength $corners] > 1} {
+    estimate_from_extraction_rules $::env(EXTRACTION_RULES)
+  }
 }
 
 proc save_stage {name} {

@@ -26,6 +26,7 @@ export FAST_LIB_FILES   = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32
                           $(KIT_DIR)/sg13g2_sram/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
 
 export SET_RC_TCL       = $(PLATFORM_DIR)/setRC.tcl
+export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -154,6 +155,10 @@ export SRAM_CLOCK_BUFFER_DELAY   = 0.12
 
 export SETUP_SLACK_MARGIN  = 0.0
 export HOLD_SLACK_MARGIN   = 0.1
+
+# Sign-off's extraction read fast-corner hold 12 ps below the flow's own on
+# the same layout, so the ECO on extracted wires aims that much further
+export ECO_HOLD_MARGIN     = 0.12
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -5,13 +5,14 @@
 set ::clock_tree_built 1
 source flow/common.tcl
 
-load_stage 11_detail_route
+load_stage 12_eco
 
 set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
 
 # The files are written before any extraction, which drops the router's
 # patches
+write_db      $final_dir/$::env(DESIGN_NAME).odb
 write_def     $final_dir/$::env(DESIGN_NAME).def
 write_verilog $final_dir/$::env(DESIGN_NAME).v
 # The SRAM's GDS holds four empty edge and corner cells of its bit array

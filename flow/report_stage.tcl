@@ -30,6 +30,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Parasitics
 # ----------------------------------------------------------------------------
 
+if {$::env(REPORT_PARASITICS) ne "extraction"} {
+  estimate_from_extraction_rules $::env(EXTRACTION_RULES)
+}
+
 switch $::env(REPORT_PARASITICS) {
   placement {
     estimate_parasitics -placement
@@ -42,7 +46,7 @@ switch $::env(REPORT_PARASITICS) {
     estimate_parasitics -global_routing
   }
   extraction {
-    extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_for_timing $::env(EXTRACTION_RULES)
   }
   default {
     error "unknown parasitics $::env(REPORT_PARASITICS)"

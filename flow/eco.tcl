@@ -1,0 +1,183 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Timing repair on the routed and extracted design
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source flow/common.tcl
+
+load_stage 11_detail_route {slow fast}
+
+set reports $::flow_dir/reports/12_eco
+file mkdir $reports
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# The flow's constraints leave scan enable free, so these figures cover the
+# paths of both modes. Each mode alone is reported a corner a session.
+proc report_eco {name} {
+  set file [open $::reports/$name.rpt w]
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      tee -quiet -variable text [list report_checks -path_delay $delay -corner $corner \
+        -format end -group_path_count 3 -digits 3]
+      puts $file "$check $corner\n$text"
+    }
+  }
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+  puts $file "transition and capacitance\n$text"
+  close $file
+}
+
+# The parasitics come from a session of their own, so that extraction
+# keeps its hands off this database
+read_spef $::flow_dir/11_detail_route.spef
+report_eco before
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ----------------------------------------------------------------------------
+# Cells and nets before the repair
+# ----------------------------------------------------------------------------
+
+# A net is routed again if any of its pins changed, moved or changed cell
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
+
+remove_fillers
+
+set original_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set original_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Cells that kept their size stay where they are, so only new and resized
+# cells take legal sites
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $original_cells $name] &&
+      [dict get $original_cells $name] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Touched nets
+# ----------------------------------------------------------------------------
+
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $original_cells $name]} {
+    incr added
+  } elseif {[dict get $original_cells $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set removed [expr {[dict size $original_cells] + $added - [llength [$block getInsts]]}]
+puts [format "ECO: %d cells added, %d resized, %d removed, %d nets routed again" \
+  $added $resized $removed $touched]
+
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routes
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $reports/detail_route_drc.rpt -verbose 1
+
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+if {$antennas > 0} {
+  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_placement
+  detailed_route -output_drc $reports/detail_route_drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $reports/antenna.rpt]
+}
+
+# Plain fill cells only, because decap cells break the kit's rule M1.b
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose -report_file_name $reports/check_placement.rpt
+
+check_routed_wiring
+detailed_route -check_only -output_drc $reports/detail_route_drc_final.rpt
+if {[file size $reports/detail_route_drc_final.rpt] > 0} {
+  error "the router leaves markers after the ECO, see $reports/detail_route_drc_final.rpt"
+}
+
+if {$antennas > 0} {
+  error "$antennas antenna violations remain after the ECO"
+}
+
+save_stage 12_eco
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+# After the database is written, since extraction drops the router's patches
+extract_for_timing $::env(EXTRACTION_RULES)
+report_eco after
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+set summary [open $reports/summary.txt w]
+foreach {name value} [list cells_added $added cells_resized $resized cells_removed $removed \
+                           nets_routed $touched antenna_violations $antennas] {
+  puts $summary [format "%-20s %d" $name $value]
+}
+close $summary

@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------------
+# extract_stage.tcl  Parasitics of a routed stage as SPEF
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source flow/common.tcl
+
+# A session of its own, because extraction drops the router's patches from
+# the database it reads
+set stage $::env(EXTRACT_STAGE)
+load_stage $stage
+
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $::flow_dir/$stage.spef
