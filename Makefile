@@ -335,3 +335,16 @@ report-stall: scripts/report_stall_path.tcl scripts/netlist_walk.tcl
 
 check-routed: scripts/check_floorplan.tcl
 	CHECK_DEF=$(ROUTED_DEF) CHECK_SCAN_DEF=$(CHECK_SCAN_DEF) $(VIEW_RUN) scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Power sources of the sign-off IR run
+# ----------------------------------------------------------------------------
+
+.PHONY: power-sources
+
+POWER_SOURCES ?= signoff/tnr.power.toml
+
+# Reads the final DEF as it stands and never rebuilds it
+power-sources: scripts/power_sources.py
+	python3 scripts/power_sources.py $(FINAL_DIR)/tnr.def $(POWER_SOURCES) \
+	  --width $(CHIP_TM2_WIDTH) --pitch $(CHIP_TM2_PITCH) --offset $(CHIP_TM2_OFFSET)

@@ -96,6 +96,12 @@ export CROSSING_PIN_TRACKS = 2
 
 export PDN_TCL = flow/pdn.tcl
 
+# Chip's TopMetal2 straps over the block, assumed for the IR run. VDD and
+# VSS alternate half a pitch apart, VDD first above the south edge.
+export CHIP_TM2_WIDTH  = 10.0
+export CHIP_TM2_PITCH  = 75.6
+export CHIP_TM2_OFFSET = 18.9
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

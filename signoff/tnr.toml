@@ -2,7 +2,7 @@
 # tnr.toml  Sign-off configuration of the tnr level
 # ------------------------------------------------------------------
 
-include = "signoff/tnr.limits.toml"
+include = ["signoff/tnr.limits.toml", "signoff/tnr.power.toml"]
 design  = "design.json"
 
 [files]
