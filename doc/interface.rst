@@ -11,9 +11,11 @@ Onyxgrain-TNR interface
 
 The block has the ports below. Every port name starts with the prefix of its
 interface. All ports except the clocks, resets and the test ports are
-synchronous to the clock given in the table. External delays are the
-specification's budgets, counted from the mean clock arrival at the
-registers.
+synchronous to the clock given in the table, and the edge is the side of the
+outline on which the pin is placed. External delays are the port budgets of
+the Onyxgrain-TNR specification, section 4, counted from the mean clock
+arrival at the registers. The values of the outputs during reset are given in
+section 7.
 
 .. table:: Ports
 
@@ -59,7 +61,7 @@ registers.
    ``apb_pready``               out   1      apb_clk    S     APB ready
    ``apb_pslverr``              out   1      apb_clk    S     APB error
    ``scan_en``                  in    1      both       S     scan shift enable
-   ``test_mode``                in    1      static     S     test mode, holds resets at the pins
+   ``test_mode``                in    1      static     S     test mode, reset bypass, SRAMs idle
    ``scan_in``                  in    9      both       S     scan chain inputs
    ``scan_out``                 out   9      both       S     scan chain outputs
    ============================ ===== ====== ========== ===== =====================================
@@ -67,8 +69,12 @@ registers.
 Samples are 8-bit unsigned. In every data word, sample 0 is in bits [7:0]
 and sample n in bits [8n+7:8n].
 
-In functional operation ``scan_en`` and ``test_mode`` are held low. Chains 0
-to 7 are clocked by ``core_clk`` and chain 8 by ``apb_clk``.
+In functional operation ``scan_en`` and ``test_mode`` are held low. A high
+``scan_en`` opens every clock gate of the block. A high ``test_mode`` makes
+both reset synchronizers pass their pins straight through and keeps both ports
+of every SRAM idle. Chains 0 to 7 are clocked by ``core_clk`` and chain 8 by
+``apb_clk``. The chains are stitched after placement, so in the RTL
+``scan_in`` has no load and ``scan_out`` is tied to 0.
 
 2 Current-block input
 =====================
@@ -161,23 +167,30 @@ are already on their way, so no beat is lost at any pattern of
 The crossing bus belongs to another block and passes through this one.
 ``xb_out_data``, ``xb_out_be`` and ``xb_out_valid`` equal ``xb_in_data``,
 ``xb_in_be`` and ``xb_in_valid`` exactly two ``core_clk`` cycles earlier, in
-every cycle, also during and after a core reset. The two stages have no reset.
-The bus owner holds ``xb_in_valid`` low during its own reset, so that
-``xb_out_valid`` is low two cycles after it.
+every cycle with ``scan_en`` low, also during and after a core reset. The two
+stages have no reset, so the outputs are unknown until two cycles after the
+clock starts. The bus owner holds ``xb_in_valid`` low during its own reset,
+so that ``xb_out_valid`` is low two cycles after it.
 
 6 APB registers
 ===============
 
 The APB slave follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. A
-transfer completes in its first access cycle with no wait state. A transfer
-whose setup phase falls while the APB domain is still in reset is held in its
-access phase until the reset synchronizer has released and one cycle more, so
-it completes at the fourth ``apb_clk`` edge after the reset pin rises, and it is
-performed when it completes. ``apb_pready`` is high only in the cycle in which
-a transfer completes. ``apb_paddr[1:0]``
-is ignored. An access to an unmapped address, or a write to a read-only
-register, completes with ``apb_pslverr`` high and changes nothing. A read
-then returns 0.
+transfer completes in its first access cycle with no wait state.
+``apb_pready`` is high only in the cycle in which a transfer completes. In
+every other cycle ``apb_prdata`` is 0 and ``apb_pslverr`` is low, and a write
+returns 0 on ``apb_prdata``. ``apb_paddr[1:0]`` is ignored. An access to an
+unmapped address, or a write to a read-only register, completes with
+``apb_pslverr`` high and changes nothing. A read then returns 0.
+
+A transfer whose setup phase falls while the APB domain is still in reset is
+held in its access phase until the reset synchronizer has released and one
+cycle more. It completes at the fourth ``apb_clk`` edge after the reset pin
+rises, and it is performed when it completes. A transfer that has not
+completed when the APB reset is asserted is not performed at that time. If
+the master keeps it in its access phase, it is taken again after the release
+like a transfer set up in reset, so it completes and is performed at the
+fourth edge.
 
 6.1 Register map
 ----------------
@@ -206,16 +219,24 @@ The registers below are mapped. Reset values apply after an APB reset.
 
 Each weight register holds four 6-bit entries, entry 4m+i of its table in
 bits [8i+5:8i]. A weight written above 32 is stored as 32. ``CTRL`` reads as
-0. Unused bits of every register read as 0, and writes to them are ignored.
+0 without an error, and a write of 0 to it does nothing. Unused bits of every
+register read as 0, and writes to them are ignored.
 
 ``BUSY`` is high from a commit until the core has taken the settings and the
 request has returned to idle. While no frame starts, a commit stays pending,
-so ``BUSY`` stays high and later commits are refused until the next frame. It is also high while the core reloads the
-settings after a core reset. The framing bits are sticky and are cleared by a
-core reset. Status from the core reaches ``STATUS`` through two-flop
-synchronizers, so it lags the core by up to three ``apb_clk`` cycles, and
-``BUSY`` rises for a reload up to four ``apb_clk`` cycles after the core reset
-is asserted. A commit in that gap is accepted and also serves the reload.
+so ``BUSY`` stays high and later commits are refused until the next frame.
+``BUSY`` is also high while the core reloads the settings after a core reset.
+The framing bits are sticky. A core reset clears them, and an APB reset does
+not.
+
+Status from the core reaches ``STATUS`` through two-flop synchronizers, so it
+lags the core by up to three ``apb_clk`` cycles, and ``BUSY`` rises for a
+reload up to four ``apb_clk`` cycles after the core reset is asserted. A
+commit in that gap is accepted and also serves the reload. An APB reset
+clears the synchronizers. A ``STATUS`` read that completes before the sixth
+``apb_clk`` edge after the APB reset pin rises may therefore return 0 for the
+framing bits and for a ``BUSY`` that the core holds high, and later reads
+show the core's status again.
 
 6.2 Settings transfer
 ---------------------
@@ -235,50 +256,79 @@ with the next frame. In between, either frame may be the first.
 
 After a core reset alone the core reloads the most recently committed
 settings, and they take effect at once. No block is started until they have
-landed. If nothing has been committed since both resets were last asserted
+landed. This holds also when an APB reset ended the request of that commit
+before the core took it, because an APB reset alone leaves the shadow as it
+is. If nothing has been committed since both resets were last asserted
 together, the core reloads the defaults.
 
 7 Resets
 ========
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. With ``test_mode`` high the synchronizers
-pass the reset pins straight through.
+synchronizer in its own domain. The synchronizer releases the domain at the
+second clock edge after the reset pin rises, so the domain's registers first
+change at the third. With ``test_mode`` high the synchronizers pass the reset
+pins straight through. The minimum lengths below are counted in cycles of a
+running clock, so both clocks must run during either reset.
 
 .. table:: Reset lengths and effects
 
-   ============== ============================ ===============================================
-   Reset          Minimum low time             Effect
-   ============== ============================ ===============================================
+   ============== ============================= ===============================================
+   Reset          Minimum low time              Effect
+   ============== ============================= ===============================================
    ``core_rst_n`` 4 ``core_clk`` cycles         clears the processing pipeline, the current
                                                 store, the window rings, the output skid and
                                                 the framing bits, abandons every block in
                                                 flight and starts a settings reload
    ``apb_rst_n``  4 ``apb_clk`` cycles          returns the programmable registers to their
-                                                reset values and ends a pending request; the
-                                                core keeps its active settings
+                                                reset values, ends a pending request and every
+                                                transfer that has not completed, and clears the
+                                                status synchronizers, while the core keeps its
+                                                active settings
    both together  4 cycles of each clock,       as both of the above, and the settings
                   overlapping for at least      shadow is marked empty, so that the next
                   4 ``apb_clk`` cycles          reload delivers the defaults
-   ============== ============================ ===============================================
+   ============== ============================= ===============================================
+
+The outputs take the values below while their domain is in reset.
+
+.. table:: Outputs during reset
+
+   ================================================ ========================================
+   Output                                           Value
+   ================================================ ========================================
+   ``cur_tready``, ``fwd_tready``, ``ltr_tready``   0
+   ``out_tvalid``, ``out_tlast``, ``out_tuser``     0
+   ``out_tdata``                                    not reset, keeps its last beat, unknown
+                                                    after power-up until the first beat
+   ``xb_out_data``, ``xb_out_be``, ``xb_out_valid`` not reset, follow the inputs two cycles
+                                                    later
+   ``apb_prdata``, ``apb_pready``, ``apb_pslverr``  0
+   ``scan_out``                                     0 in the RTL
+   ================================================ ========================================
 
 While a domain is in reset its ports accept nothing. ``cur_tready``,
-``fwd_tready``, ``ltr_tready`` and ``out_tvalid`` are low during a core reset and
-until the first cycle after its synchronizer releases, at least two cycles
-after the reset pin rises, and ``apb_pready`` is low during an APB reset. The
-first transfer after a core reset may come in the first cycle in which its
-ready is high. An APB transfer may start at any time after the APB reset pin
-rises (section 6).
+``fwd_tready`` and ``ltr_tready`` stay low up to the third ``core_clk`` edge
+after ``core_rst_n`` rises, so the first beat can be taken at the fourth edge.
+The first transfer after a core reset may come in the first cycle in which
+its ready is high. ``apb_pready`` stays low up to the third ``apb_clk`` edge
+after ``apb_rst_n`` rises, and an APB transfer may be started at any time,
+also during the reset (section 6).
 
 After a core reset each input discards beats until its next row-start marker
 (``cur_tuser[32]``, ``fwd_tuser[0]``, ``ltr_tuser[0]``) and holds that marker
-beat at its port. When all three inputs hold a marker, their row tags are
-compared. A tag is behind another when the second is 1 to 7 ahead of it,
-modulo 16. Sources never let their tags drift 8 or more apart. Tags exactly 8
-apart leave the inputs holding their markers until the next core reset. Every input whose tag is behind another one discards its held
-beat and the rest of that row, up to its next marker, which it then holds.
-When all three tags are equal, the three markers are accepted and processing
-resumes at that row. The window rings restart empty at that row.
+beat at its port. While it searches, an input raises its ``tready`` for one
+cycle after each beat that it sees without the marker, so it takes a
+discarded beat at most every second cycle. When all three inputs hold a
+marker, their row tags are compared. A tag is behind another when the second
+is 1 to 7 ahead of it, modulo 16. Every input whose tag is behind another one
+discards its held beat and the rest of that row, up to its next marker, which
+it then holds. When all three tags are equal, the three markers are accepted
+in the next cycle and processing resumes at that row. The window rings
+restart empty at that row. Sources never let their tags drift 8 or more
+apart. If the tags are not all equal and none is behind another, which
+happens only when two of them are exactly 8 apart, the inputs hold their
+markers until the next core reset.
 
 An APB reset alone during a settings transfer leaves the core with either
 the old or the new settings, each whole.
@@ -291,24 +341,41 @@ resource.
 
 .. table:: Meeting requests
 
-   ============================================= =================================================
-   Case                                          Outcome
-   ============================================= =================================================
-   SRAM read and write on one word, one edge     never happens: reads stay inside the clamped
-                                                 window and a column is written only after its
-                                                 last read has been issued
-   APB write to a programmable register during   taken at once; the shadow and the core's active
-   a settings transfer                           settings are not changed
-   APB commit while ``BUSY`` is high              refused with ``apb_pslverr``, nothing changes
-   commit during a frame                         takes effect at the next frame start (6.2)
-   core reset during a settings transfer         the transfer completes after the reset, and the
-                                                 reloaded settings are the newest committed set
-   APB reset during a settings transfer          the core keeps the old or takes the new set whole
-   back-pressure on the current input            the beat waits at the port; nothing is lost
-   back-pressure on a feed                       the beat waits at the port; scoring of the block
-                                                 that needs the column waits
-   ``out_tready`` low                            the pipeline stops one cycle later; no beat is
-                                                 lost or repeated
-   crossing bus during any stall or core reset   unaffected; every write leaves exactly two
-                                                 cycles after it entered
-   ============================================= =================================================
+   ================================================== ===============================================
+   Case                                               Outcome
+   ================================================== ===============================================
+   SRAM read and write on one word, one edge          never happens, because reads stay inside the
+                                                      clamped window and a column is written only
+                                                      after its last read has been performed
+   register write during a settings transfer          taken at once, and the shadow and the core's
+                                                      active settings are not changed
+   commit while ``BUSY`` is high                      refused with ``apb_pslverr``, and nothing
+                                                      changes
+   commit done before a frame's first input beat      takes effect with that frame (6.2)
+   commit done after a frame's first output beat      takes effect with the next frame
+   commit done between those two beats                takes effect whole with that frame or with the
+                                                      next one
+   output stall while a pending commit loads          the load waits for the stall to end, and the
+                                                      frame's first block uses the new set whole
+   commit after a core reset, before ``BUSY`` rises   accepted, and the reload delivers it
+   core reset during a settings transfer              the transfer completes after the reset, and the
+                                                      reloaded settings are the newest committed set
+   APB reset during a settings transfer               the core keeps the old or takes the new set
+                                                      whole
+   APB reset during the reload after a core reset     the reload is requested again after the APB
+                                                      reset, and no block starts until it has landed
+   APB reset during an APB transfer                   not performed, or performed at the fourth edge
+                                                      after the release if the master keeps the
+                                                      transfer in its access phase (section 6)
+   core reset while ``out_tvalid`` is high            ``out_tvalid`` falls without a transfer, and
+                                                      the rest of that block is never sent
+   different row tags at the resync                   every input that is behind discards up to its
+                                                      next marker (section 7)
+   back-pressure on the current input                 the beat waits at the port, and nothing is lost
+   back-pressure on a feed                            the beat waits at the port, and the scoring of
+                                                      the block that needs the column waits
+   ``out_tready`` low                                 the pipeline stops one cycle later, and no beat
+                                                      is lost or repeated
+   crossing bus during any stall or core reset        unaffected, and every write leaves exactly two
+                                                      cycles after it entered
+   ================================================== ===============================================
