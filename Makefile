@@ -145,6 +145,8 @@ $(FINAL_FILES) &: $(FLOW_DIR)/12_eco.odb flow/final.tcl $(COMMON)
 $(FINAL_DIR)/tnr.png: $(FINAL_DIR)/tnr.def flow/save_final_image.tcl
 	$(VIEW_RUN) flow/save_final_image.tcl 2>&1 | tee $(LOG_DIR)/12_image.log
 
+include flow/views.mk
+
 # ----------------------------------------------------------------------------
 # Stage figures
 # ----------------------------------------------------------------------------
