@@ -8,7 +8,11 @@ source flow/sram_clock.tcl
 
 set stage   $::env(REPORT_STAGE)
 set corner  $::env(REPORT_CORNER)
+set mode    [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : "func"}]
 set reports $::flow_dir/reports/$stage
+if {$mode ne "func"} {
+  set reports $reports/$mode
+}
 file mkdir $reports
 
 # One corner a session, as sign-off times them
@@ -21,7 +25,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::flow_dir/$stage.odb
-read_constraints $::env(FUNC_SDC_FILE)
+read_constraints [expr {$mode eq "func" ? $::env(FUNC_SDC_FILE) : "constraints/$::env(DESIGN_NAME)_$mode.sdc"}]
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
