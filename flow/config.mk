@@ -170,7 +170,17 @@ export ECO_HOLD_MARGIN     = 0.12
 # Fill
 # ----------------------------------------------------------------------------
 
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Decap cells fill the rows before detailed routing, where they stay clean
+# of rule M1.b, and bring Activ to the kit's least density. Fill laid
+# after routing, in the ECO stage, is plain.
+export FILL_CELLS     = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+export ECO_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Metal fill on Metal1 to TopMetal1, kept off the SRAMs, whose layout holds
+# more metal than their obstructions show
+export FILL_RULES       = flow/fill.json
+export FILL_SRAM_LAYERS = Metal1 Metal2 Metal3 Metal4
+export FILL_SRAM_MARGIN = 1.0
 
 # ----------------------------------------------------------------------------
 # Antennas

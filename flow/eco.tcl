@@ -64,6 +64,16 @@ foreach net [$block getNets] {
   }
 }
 
+# Decap cells were laid before detailed routing, where they stay clean of
+# rule M1.b. They go back where no new cell took their place, and only the
+# gaps left take plain fill.
+set spacers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && [string match sg13g2_decap_* [$master getName]]} {
+    lappend spacers [list [$inst getName] $master [$inst getLocation] [$inst getOrient]]
+  }
+}
 remove_fillers
 
 set original_cells [dict create]
@@ -148,8 +158,42 @@ if {$antennas > 0} {
   set antennas [check_antennas -report_file $reports/antenna.rpt]
 }
 
-# Plain fill cells only, because decap cells break the kit's rule M1.b
-filler_placement $::env(FILL_CELLS)
+set changed_rows [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $original_cells $name] ||
+      [dict get $original_cells $name] ne [[$inst getMaster] getName]} {
+    set box [$inst getBBox]
+    dict lappend changed_rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+set restored 0
+foreach spacer $spacers {
+  lassign $spacer name master location orient
+  lassign $location x y
+  set right [expr {$x + [$master getWidth]}]
+  set free 1
+  if {[dict exists $changed_rows $y]} {
+    foreach span [dict get $changed_rows $y] {
+      if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {$free} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+puts [format "ECO: %d of %d decap cells back in place" $restored [llength $spacers]]
+
+# Fill laid after routing is plain, since decap cells would break rule M1.b
+filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement -verbose -report_file_name $reports/check_placement.rpt
 

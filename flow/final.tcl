@@ -7,6 +7,8 @@ source flow/common.tcl
 
 load_stage 12_eco
 
+source flow/metal_fill.tcl
+
 set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
 

@@ -43,7 +43,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Fill
 # ----------------------------------------------------------------------------
 
-# Plain fill cells only, because decap cells break the kit's rule M1.b
+# Decap cells laid ahead of detailed routing stay clean of rule M1.b
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose -report_file_name $::flow_dir/reports/check_placement_global_route.rpt
