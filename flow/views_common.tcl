@@ -21,15 +21,19 @@ proc load_corner {corner} {
   source $::env(SET_RC_TCL)
 }
 
-# Copies a raw view behind a header line in the format's comment
+# Copies a raw view behind a header line in the format's comment. The
+# writer's own stamp line is left out, so that a view stays equal when only
+# the tool's build changes.
 proc write_with_header {raw file header} {
   set in  [open $raw r]
+  fconfigure $in -translation binary
+  set text [read $in]
+  close $in
+  regsub -line {^[^\n]{0,4}generated-by: [^\n]*\n} $text {} text
   set out [open $file w]
-  fconfigure $in  -translation binary
   fconfigure $out -translation binary
   puts $out $header
-  fcopy $in $out
-  close $in
+  puts -nonewline $out $text
   close $out
 }
 
