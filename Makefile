@@ -116,9 +116,12 @@ ci:
 	$(MAKE) ci-layout || status=1; \
 	exit $$status
 
-# The routed design and the checks of its netlist and stall path
+# The routed design, the checks of its netlist and stall path, and the views
 ci-layout: final
 	$(MAKE) check-routed check-xbus check-stall report-stall
+	$(MAKE) views
+	$(MAKE) check-model check-model-faults
+	signoff run signoff/tnr.toml -j $(THREADS) --only rebuilt --out $(CI_DIR)/rebuilt
 
 ci-function:
 	signoff run signoff/tnr.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
@@ -171,6 +174,38 @@ $(FLOW_DIR)/reports/$(1)/summary_slow.txt: $(FLOW_DIR)/$(1).odb flow/report_stag
 	test $$$$slow -eq 0 && test $$$$fast -eq 0
 endef
 $(foreach stage,$(STAGE_PARASITICS),$(eval $(call stage_report_rule,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))))))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff eco-report
+
+SIGNOFF_ARGS ?=
+
+# Everything from the sources, then the whole sign-off
+signoff: final views
+	signoff run signoff/tnr.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+# The routed stage and the ECO in mode shift too, for the ECO's before and after
+ECO_REPORTS = $(foreach stage,11_detail_route 12_eco,$(FLOW_DIR)/reports/$(stage)/shift/summary_slow.txt)
+
+eco-report: $(FLOW_DIR)/reports/11_detail_route/summary_slow.txt $(FLOW_DIR)/reports/12_eco/summary_slow.txt $(ECO_REPORTS)
+	paste $(foreach stage,11_detail_route 12_eco,$(foreach mode,. shift,\
+	  <(head -n 4 $(FLOW_DIR)/reports/$(stage)/$(mode)/summary_slow.txt; head -n 4 $(FLOW_DIR)/reports/$(stage)/$(mode)/summary_fast.txt)))
+
+define shift_report_rule
+$(FLOW_DIR)/reports/$(1)/shift/summary_slow.txt: $(FLOW_DIR)/$(1).odb flow/report_stage.tcl flow/sram_clock.tcl \
+                                                 constraints/$(DESIGN_NAME)_shift.sdc $(COMMON)
+	REPORT_MODE=shift REPORT_STAGE=$(1) REPORT_CORNER=fast REPORT_PARASITICS=extraction \
+	  $(REPORT_RUN) flow/report_stage.tcl > $(LOG_DIR)/report_$(1)_shift_fast.log 2>&1 & \
+	fast_job=$$$$!; slow=0; fast=0; \
+	REPORT_MODE=shift REPORT_STAGE=$(1) REPORT_CORNER=slow REPORT_PARASITICS=extraction \
+	  $(REPORT_RUN) flow/report_stage.tcl > $(LOG_DIR)/report_$(1)_shift_slow.log 2>&1 || slow=$$$$?; \
+	wait $$$$fast_job || fast=$$$$?; \
+	test $$$$slow -eq 0 && test $$$$fast -eq 0
+endef
+$(foreach stage,11_detail_route 12_eco,$(eval $(call shift_report_rule,$(stage))))
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(FINAL_DIR) $(CI_DIR) build/equivalence

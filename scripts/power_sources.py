@@ -175,6 +175,8 @@ def main():
     parser.add_argument("--pin-layer", default="TopMetal1")
     parser.add_argument("--strap-layers", nargs="+", default=["Metal5", "TopMetal1"])
     parser.add_argument("--target", default="power-sources")
+    parser.add_argument("--least-density", type=float, default=25.0,
+                        help="least global density of the chip's straps' layer over the die, percent")
     arguments = parser.parse_args()
 
     try:
@@ -192,6 +194,16 @@ def main():
             if not points[net]:
                 raise SourceError(f"{net}: no chip strap crosses its {arguments.pin_layer} straps")
             print(f"power_sources: {net} {len(found[net])} straps, {len(centres)} chip straps, {len(points[net])} points")
+
+        # The block leaves TopMetal2 empty, so the chip's straps alone must
+        # bring that layer to its least density over the block
+        covered = 0
+        for index in range(2):
+            covered += len(chip_straps(die, pitch, arguments.offset * units + index * pitch / 2, width)) * width
+        density = 100.0 * covered / (die[3] - die[1])
+        print(f"power_sources: chip straps cover {density:.1f}% of the block's TopMetal2")
+        if density < arguments.least_density:
+            raise SourceError(f"chip straps cover {density:.1f}% of TopMetal2, under {arguments.least_density:g}%")
     except (OSError, ValueError, IndexError, SourceError) as error:
         print(f"power_sources: {error}", file=sys.stderr)
         return 1

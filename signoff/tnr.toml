@@ -91,3 +91,26 @@ reason = "bit 7 of the upper three bytes is 0 in every register of the map, the 
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/tnr.lef"
+built     = "build/views/tnr.lef"
+
+[[rebuilt]]
+committed = "views/tnr_*.lib"
+built     = "build/views/tnr_*.lib"
+
+[[rebuilt]]
+committed = "views/tnr_*.sdc"
+built     = "build/views/tnr_*.sdc"
+
+# ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+[decks]
+density = true
