@@ -6,70 +6,249 @@
 Onyxgrain-TNR integration notes
 ===============================
 
+The block is delivered as one hard macro, named ``tnr``, with an outline of
+2148.48 x 1334.34 um (LEF). It holds its own clock trees, reset
+synchronizers, scan chains, supply grid and metal fill, and leaves
+TopMetal2 to the chip. The figures below are read from the views that
+``make views`` built from the final layout, unless a section names another
+source.
+
 1 Hand-off views
 ================
 
-The block is delivered as one hard macro, named ``tnr``. ``make views`` builds
-the views below from the routed database.
+``make views`` builds the views below from the final layout.
 
 .. table:: Hand-off views
 
-   ===================== ===============================================
-   View                  Contents
-   ===================== ===============================================
-   GDS                   full layout, kit cells and SRAMs included
-   LEF                   abstract with pins, obstructions and power pins
-   Liberty               timing models at the slow and fast corners
-   Verilog netlist       final netlist with scan chains
-   SPEF                  extracted parasitics at both corners
-   SDC                   constraints of the modes ``func`` and ``shift``
-   ===================== ===============================================
+   ========== ================================ ==============================================
+   View       Files                            Contents
+   ========== ================================ ==============================================
+   GDS        ``tnr.gds``                      full layout with metal fill, kit cells and
+                                               SRAMs included
+   LEF        ``tnr.lef``                      abstract with pins, antenna data, obstructions
+                                               and the TopMetal1 supply pins
+   Liberty    ``tnr_slow.lib``                 timing model of mode ``func``, slow corner
+                                               (1.08 V, 125 C)
+   Liberty    ``tnr_fast.lib``                 timing model of mode ``func``, fast corner
+                                               (1.32 V, -40 C, SRAM at -55 C)
+   Verilog    ``tnr.v``                        final netlist with scan chains and every cell
+   Verilog    ``tnr_logic.v``                  the same without decap and fill cells
+   SPEF       ``tnr_slow.spef``,               extracted parasitics, one file per corner
+              ``tnr_fast.spef``
+   SDC        ``tnr_func.sdc``,                constraints of the modes ``func`` and
+              ``tnr_shift.sdc``                ``shift``
+   ========== ================================ ==============================================
 
-The timing models are written one corner per session, so that the fast model
-never carries the slow corner's clock-to-output.
+The LEF, both Liberty models and both SDC files are also kept in the
+repository under ``views/``, and sign-off compares them with the ones just
+built. The timing models are written one corner per session, so that the
+fast model never carries the slow corner's clock-to-output.
 
-2 Clocks and resets
-===================
+The models cover mode ``func`` and leave out the items below, which the
+chip takes from the other views.
 
-``core_clk`` and ``apb_clk`` are asynchronous to each other and enter on the
-south edge. Each drives its own clock tree inside the block, so the chip
-balances to the latency that the Liberty models give. The SRAM clock pins
-are on the register tree and are planned to lead their registers by about
-0.5 ns.
+.. table:: Items outside the timing models
 
-Both resets are active low and may be asserted at any time. Each must stay
-low for at least four cycles of its own clock, and both clocks must run
-during a reset. A core reset alone abandons the blocks in flight, and the
-sources then resume at any row start with matching row tags. An APB reset
-alone keeps the video running with its current settings.
+   ========================================== ======================================= ==========================================
+   Item                                       In the models                           Chip's source
+   ========================================== ======================================= ==========================================
+   mode ``shift``                             no model                                ``tnr.v``, SPEF and ``tnr_shift.sdc``
+   ``core_rst_n``, ``apb_rst_n``              setup and hold arcs, like a data input  maximum delay and removal waiver of
+                                                                                      ``tnr_func.sdc`` (section 5)
+   ``scan_en``, ``test_mode``                 no arcs, held at 0 in ``func``          ``tnr_shift.sdc``
+   unused APB inputs (section 2)              no arcs, the inputs drive nothing       none needed
+   tied APB outputs (section 2)               no arcs, tied low                       none needed
+   on-chip variation                          no derate in any arc                    the chip's own 5% derate
+   ========================================== ======================================= ==========================================
 
-``test_mode`` must be tied low in functional use. It makes each reset
-synchronizer pass its pin straight through and disables the SRAMs.
+The block itself is signed off with 5% OCV derates, so the chip must apply
+the same 5% to the models. The reset arcs read far more slack than the
+block has (model check below), so the reset budgets must come from the SDC
+view.
 
-3 Pins and power
-================
+``make check-model`` times every port group through the model in a wrapper
+and through the flat routed netlist with its SPEF, one corner per session,
+and compares their worst setup and hold slacks with a tolerance of 20 ps.
+Its results on the current views are given below.
 
-Pins sit on the edges below. Signal pins are on Metal2 to Metal4, and the
-crossing bus is on Metal3 at two-track spacing.
+.. table:: Model check
+
+   ======= ========= ================== ================== ==================================
+   Corner  Groups    Largest setup      Largest hold       Reset group setup slack,
+           compared  difference (ps)    difference (ps)    flat and model (ns)
+   ======= ========= ================== ================== ==================================
+   slow    14        4                  6                  1.895 and 3.993, not judged
+   fast    14        3                  3                  3.232 and 4.148, not judged
+   ======= ========= ================== ================== ==================================
+
+2 Pins
+======
+
+Every signal pin is a rectangle of 0.20 x 0.72 um that touches the outline,
+on Metal2 on the north and south edges and on Metal3 on the west and east
+edges. The table gives each group's extent along its edge, with x measured
+from the west edge and y from the south edge (LEF).
 
 .. table:: Pins by edge
 
-   ====== ==================================================== ======
-   Edge   Interfaces                                           Pins
-   ====== ==================================================== ======
-   North  forward feed (west half), long-term feed (east half) 272
-   West   current blocks, crossing-bus entry                   250
-   East   output, crossing-bus exit                            214
-   South  APB, clocks, resets, test                            105
-   ====== ==================================================== ======
+   ============================= ===== ====== ======= =============================
+   Group                         Edge  Layer  Pins    Extent (um)
+   ============================= ===== ====== ======= =============================
+   ``fwd_``                      N     Metal2 136     x 722.30 to 1073.86
+   ``ltr_``                      N     Metal2 136     x 1074.62 to 1426.18
+   ``cur_``                      W     Metal3 105     y 69.20 to 423.04
+   ``xb_in_``                    W     Metal3 145     y 813.02 to 934.18
+   ``out_``                      E     Metal3 69      y 238.88 to 410.44
+   ``xb_out_``                   E     Metal3 145     y 813.02 to 934.18
+   ``apb_``, functional          S     Metal2 70      x 1416.38 to 1676.74
+   ``apb_paddr[1:0]``            S     Metal2 2       x 2.30 to 3.46
+   ``apb_pwdata[14,15,22,23]``   S     Metal2 4       x 4.22 to 7.30
+   ``apb_pwdata[30,31]``         S     Metal2 2       x 2127.74 to 2128.90
+   ``apb_prdata[15,23,31]``      S     Metal2 3       x 1068.86 to 1070.98
+   ``core_clk``                  S     Metal2 1       x 1099.58 to 1099.78
+   ``apb_clk``                   S     Metal2 1       x 1561.34 to 1561.54
+   ``core_rst_n``                S     Metal2 1       x 1354.94 to 1355.14
+   ``apb_rst_n``                 S     Metal2 1       x 1358.78 to 1358.98
+   ``test_mode``                 S     Metal2 1       x 1356.86 to 1357.06
+   ``scan_en``                   S     Metal2 1       x 1027.58 to 1027.78
+   ``scan_in``                   S     Metal2 9       x 2129.66 to 2146.18
+   ``scan_out``                  S     Metal2 9       x 1071.74 to 1079.62
+   ============================= ===== ====== ======= =============================
 
-The block's power pins are its TopMetal1 straps, VDD and VSS. TopMetal2 is
-left free over the whole block for the chip's grid. The static IR drop inside
-the block stays within 3% of the supply, fed at the TopMetal1 pins. The
-chip's own drop down to those pins comes on top, so the chip's budget must
-leave room for it.
+The edges hold 272 pins on the north, 250 on the west, 214 on the east and
+105 on the south. The crossing bus is placed bit for bit at the same height
+on both edges, at a pitch of 0.84 um (two Metal3 tracks). The unused APB
+inputs (``apb_paddr[1:0]`` and ``apb_pwdata[14,15,22,23,30,31]``) drive
+nothing, because addresses are word aligned and bits 6 and 7 of the upper
+three bytes belong to no register field. The tied APB outputs
+(``apb_prdata[15,23,31]``) are held low, because bit 7 of those bytes is 0 in
+every register. These pins are placed away from the functional APB pins.
 
-4 Video sources
+3 Supply
+========
+
+The block's supply pins are its TopMetal1 straps, which run north to south
+over the core. TopMetal2 is left free over the whole block for the chip's
+grid.
+
+.. table:: TopMetal1 supply straps
+
+   ============================ ==========================================
+   Figure                       Value
+   ============================ ==========================================
+   width                        4.0 um
+   pitch per net                60 um, VSS and VDD alternating 30 um apart
+   first strap (centre)         VSS at x = 34.2 um, VDD at x = 64.2 um
+   straps                       35 of each net
+   extent                       y = 6.93 to 1327.41 um at most
+   ============================ ==========================================
+
+The sign-off IR run assumes that the chip's TopMetal2 straps run east to
+west over the block, 10 um wide at a pitch of 75.6 um per net, VDD and VSS
+alternating, with the first VDD strap centred 18.9 um above the south edge
+and each VSS strap half a pitch above a VDD strap. The chip must put a
+TopVia2 array at every crossing of one of its straps with a TopMetal1 strap
+of the same net. The IR run is fed at those crossings alone, which are 630
+points on VDD and 595 on VSS.
+
+The static drop measured in the release run is given in the README. The
+chip's own drop down to the TopMetal1 pins adds to it, so the chip's budget
+must leave room for both.
+
+4 Clocks
+========
+
+``core_clk`` and ``apb_clk`` are asynchronous to each other, and every path
+between them inside the block is bounded by a maximum delay. Each clock
+drives its own tree inside the block. The table gives the periods, the
+insertion delay from the clock pin to its earliest and latest sink (the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the Liberty
+models, at an input transition of 0.0966 ns) and the reference arrival at
+the registers from which the port budgets are counted (flat timing in the
+model check, with the 5% derates, early and late).
+
+.. table:: Clocks
+
+   ============ ======= ======= ================= ================= ================= =================
+   Clock        func    shift   Insertion, slow   Insertion, fast   Reference, slow   Reference, fast
+                (ns)    (ns)    (ns)              (ns)              (ns)              (ns)
+   ============ ======= ======= ================= ================= ================= =================
+   ``core_clk`` 7.042   20      0.589 to 1.687    0.273 to 0.783    1.417 to 1.708    0.620 to 0.747
+   ``apb_clk``  20      20      0.427 to 0.474    0.201 to 0.231    0.417 to 0.504    0.183 to 0.223
+   ============ ======= ======= ================= ================= ================= =================
+
+The chip's tree is balanced to the reference arrival, so that the port
+budgets of section 6 hold as written. The insertion delay rises with the
+input transition at the clock pin, by 0.2 to 0.3 ns at the slow corner for
+a transition of 1.263 ns. The 16 SRAM clock pins hang on the ``core_clk``
+tree and lead their registers.
+
+5 Resets
+========
+
+Both resets are active low. Each is asserted asynchronously and released
+through a two-stage synchronizer in its own domain, so the domain's
+registers first change at the third clock edge after the pin rises. Both
+clocks must run during either reset. The lengths below are minimums, from
+the interface specification, section 7.
+
+.. table:: Reset lengths
+
+   ============== =============================================================
+   Reset          Minimum low time
+   ============== =============================================================
+   ``core_rst_n`` 4 ``core_clk`` cycles
+   ``apb_rst_n``  4 ``apb_clk`` cycles
+   both together  4 cycles of each clock, overlapping for at least 4
+                  ``apb_clk`` cycles
+   ============== =============================================================
+
+At power-up both resets must be asserted together, because only then is the
+settings shadow marked empty and the first reload delivers the defaults.
+They may be released in either order (interface specification, section 8). A
+core reset alone abandons the blocks in flight, and the sources then resume
+at any row start with matching row tags. An APB reset alone keeps the video
+running with its current settings. The outputs during reset are given in
+the interface specification, section 7.
+
+The SDC view bounds each reset pin's spread to every register, through the
+synchronizer and its test bypass, by one functional period of its clock
+(7.042 ns for ``core_rst_n`` and 20 ns for ``apb_rst_n``), with clock latency
+ignored, on top of the input delay of section 6. Removal from the pins is
+waived, because release is synchronized inside. The chip times its reset
+drivers against these constraints and not against the model's arcs.
+
+6 Port budgets
+==============
+
+Each port is budgeted as an absolute external delay, counted from the
+reference arrival of its clock at the registers (section 4). The budgets
+below hold in both modes. The share is that of the functional period.
+
+.. table:: Port budgets
+
+   =================================== ============ ========== =========== ===== ======
+   Ports                               Clock        Input (ns) Output (ns) Input Output
+                                                                           share share
+   =================================== ============ ========== =========== ===== ======
+   ``fwd_``, ``ltr_``                  ``core_clk`` 3.8        2.8         54%   40%
+   ``cur_``                            ``core_clk`` 2.8        2.8         40%   40%
+   ``out_``                            ``core_clk`` 2.8        2.8         40%   40%
+   ``xb_in_``, ``xb_out_``             ``core_clk`` 3.5        3.5         50%   50%
+   ``apb_``                            ``apb_clk``  9.0        9.0         45%   45%
+   ``scan_in[7:0]``, ``scan_out[7:0]`` ``core_clk`` 2.8        2.8         40%   40%
+   ``scan_in[8]``, ``scan_out[8]``     ``apb_clk``  2.8        2.8         14%   14%
+   ``scan_en``, ``test_mode``          both         2.8        none        40%   none
+   ``core_rst_n``                      ``core_clk`` 2.8        none        40%   none
+   ``apb_rst_n``                       ``apb_clk``  9.0        none        45%   none
+   =================================== ============ ========== =========== ===== ======
+
+The minimum external delay is 0 ns on every port. Inputs may therefore
+change from the reference arrival on, and outputs hold their previous value
+at least until it. The constraints drive every input
+through an ``sg13g2_buf_4`` and load every output with 20 fF.
+
+7 Video sources
 ===============
 
 The three inputs come from independent sources and must keep to these
@@ -87,7 +266,7 @@ rules:
 The output may be back-pressured freely, and its slave may wait for
 ``out_tvalid`` before it raises ``out_tready``.
 
-5 Programming
+8 Programming
 =============
 
 Settings are written to the programmable registers and then committed. A
@@ -96,19 +275,112 @@ driver writes ``NOISE_K`` and the eight weight registers, writes 1 to
 commit completed with ``apb_pslverr``. The new settings take effect with the
 next frame. No register write disturbs the video.
 
-6 Crossing bus
+9 Crossing bus
 ==============
 
 The crossing bus of a neighbouring block enters on the west edge at the
-height of the crossing channels and leaves on the east edge, two
-``core_clk`` cycles later. Its stages have no reset and run during a core
-reset, so a credited write is never dropped. The owner must budget 3.5 ns on
-each side of the block.
+height of the crossing channels and leaves on the east edge at the same
+heights, two ``core_clk`` cycles later. Its stages have no reset and run
+during a core reset, so a credited write is never dropped. In ``tnr.v``
+every one of the 145 bits passes exactly two flops on ``core_clk`` without
+reset (``make check-xbus``). The bus owner's paths to the entry and from the
+exit get the 3.5 ns of section 6.
 
-7 Test
-======
+10 Test
+=======
 
-Every flop is a scan flop. There are nine chains: chains 0 to 7 on
-``core_clk`` and chain 8 on ``apb_clk``. ``scan_en`` selects shift and also
-opens every clock gate. Shift runs at 20 ns on both clocks with
-``test_mode`` high. The SRAMs are not tested through the chains.
+Every flop is a scan flop, and each chain runs on one clock. The chain
+lengths below are from the flow's scan chain report, 7,712 flops in all.
+
+.. table:: Scan chains
+
+   ========== ============ =======
+   Chains     Clock        Flops
+   ========== ============ =======
+   0          ``core_clk`` 910
+   1 to 7     ``core_clk`` 911 each
+   8          ``apb_clk``  425
+   ========== ============ =======
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` selects shift
+and also opens every clock gate. Shift runs at 20 ns on both clocks with
+``scan_en`` and ``test_mode`` high and both reset pins high. A high
+``test_mode`` makes each reset synchronizer pass its pin straight through and
+keeps both ports of every SRAM idle. In functional use ``scan_en`` and
+``test_mode`` must be tied low.
+
+The SRAMs are not tested through the chains. The SRAM macro has a BIST port,
+but every BIST input is tied inactive inside the block and no pin reaches
+it, so the SRAMs have no test access from the chip.
+
+11 Fill and density
+===================
+
+The block's GDS holds metal fill on Metal1 to TopMetal1, laid with the
+layout's fill rules after the ECO stage. The fill is kept off the SRAMs on
+Metal1 to Metal4 and stays inside the core, out of the die margin. Decap
+cells fill the rows and bring Activ to the kit's minimum. TopMetal2 is empty, so the chip must fill it to its global
+minimum of 25%. The table gives the kit's global density limits and the
+block's density as measured on ``tnr.gds`` by the kit's density deck.
+
+.. table:: Density per layer
+
+   ============ =========== =========== ==========
+   Layer        Minimum (%) Maximum (%) Block (%)
+   ============ =========== =========== ==========
+   Activ        35          55          38.59
+   GatPoly      15          none        24.25
+   Metal1       35          60          40.89
+   Metal2       35          60          37.83
+   Metal3       35          60          36.15
+   Metal4       35          60          43.16
+   Metal5       35          60          46.39
+   TopMetal1    25          70          37.73
+   TopMetal2    25          70          0.00
+   ============ =========== =========== ==========
+
+12 Antenna data
+===============
+
+Every signal pin of the LEF carries the antenna area of the cells it
+reaches, so the chip's antenna check can account for the block. The areas
+are summed over the cell pins on the pin's net, and a net with several
+ports shares them equally among those ports.
+
+.. table:: Antenna areas by pin
+
+   ============================== ==================== ========================
+   Pins                           Keyword              Area (um2)
+   ============================== ==================== ========================
+   inputs, 574                    ``ANTENNAGATEAREA``  0.1092 to 1.9344
+   outputs, 256                   ``ANTENNADIFFAREA``  0.6324 to 0.7086
+   unused inputs, 8               ``ANTENNAGATEAREA``  0
+   ``apb_prdata[15,23,31]``       ``ANTENNADIFFAREA``  0.0997 each
+   ============================== ==================== ========================
+
+The largest gate areas are on ``core_clk`` (1.9344 um2) and ``apb_clk``
+(1.4508 um2). The three tied outputs share one ``sg13g2_tielo``, whose
+0.2992 um2 of diffusion is split among them, and the gate of the one
+inverter on that net gives each of them 0.0806 um2 of gate area too. Every
+connected pin also carries the partial metal and cut areas of its wires
+inside the block, and every pin that reaches a gate carries the maximum
+area ratios of those wires as well.
+
+13 Keep-out
+===========
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip
+routes over the block on TopMetal2 alone. The block's cells and its fill
+stay inside the core, and the die margin (19.2 um on the west and east
+edges, 7.56 um on the north and south edges) holds only the pins and their
+wires. A chip wire next to the outline needs no more than the kit's layer
+spacing to a pin, which is at most 0.6 um on Metal1 to Metal5 (rules M1.f
+to M5.f, lines over 10 um wide) and 1.64 um on TopMetal1 (TM1.b).
+
+The chip should keep its standard cells and its own fill 3 um away from
+the outline on every side. This covers the largest fill-to-metal spacing of
+the layers that the block obstructs (3.0 um on TopMetal1, TM1Fil.c), the
+metal fill spacing of Metal1 to Metal5 (0.42 um, MFil.c) and the GatPoly
+and Activ fill spacings (1.1 um, GFil.d and AFil.c), and leaves the pins
+free for the chip's router. The chip's TopMetal2 straps and TopMetal2 fill
+may cross the block freely.

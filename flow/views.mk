@@ -7,7 +7,7 @@
 export VIEWS_DIR  ?= build/views
 export VIEWS_WORK ?= $(VIEWS_DIR)_work
 
-export PHYSICAL_ONLY_CELLS = $(FILL_CELLS) sg13g2_decap_*
+export PHYSICAL_ONLY_CELLS = $(FILL_CELLS) $(ECO_FILL_CELLS) sg13g2_decap_*
 
 VIEW_CORNERS = slow fast
 VIEW_MODES   = func shift
