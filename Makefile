@@ -141,7 +141,7 @@ FINAL_FILES = $(FINAL_DIR)/tnr.odb $(FINAL_DIR)/tnr.def $(FINAL_DIR)/tnr.v $(FIN
 
 final: $(FINAL_FILES) $(FINAL_DIR)/tnr.png
 
-$(FINAL_FILES) &: $(FLOW_DIR)/12_eco.odb flow/final.tcl $(COMMON)
+$(FINAL_FILES) &: $(FLOW_DIR)/12_eco.odb flow/final.tcl flow/metal_fill.tcl flow/fill.json $(COMMON)
 	mkdir -p $(FINAL_DIR)
 	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOG_DIR)/12_final.log
 

@@ -176,8 +176,10 @@ export ECO_HOLD_MARGIN     = 0.12
 export FILL_CELLS     = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 export ECO_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
-# Metal fill on Metal1 to TopMetal1, kept off the SRAMs, whose layout holds
-# more metal than their obstructions show
+# Metal fill on Metal1 to TopMetal1 with the kit's fill sizes and spacings,
+# since the platform's rules left Metal1 to Metal4 under their least
+# density. TopMetal2 has no entry, because the chip fills it. Fill keeps
+# 1 um off the SRAMs on the layers that their obstructions cover.
 export FILL_RULES       = flow/fill.json
 export FILL_SRAM_LAYERS = Metal1 Metal2 Metal3 Metal4
 export FILL_SRAM_MARGIN = 1.0
