@@ -70,14 +70,24 @@ def excerpt(path, count):
     end_name = end.split()[0]
     launch = clock_pin_time(arrival, start_name)
     capture = clock_pin_time(required, end_name)
-    data = [stage for stage in arrival if launch is None or stage[3] > launch]
-    data_delay = arrival[-1][3] - (launch if launch is not None else 0.0)
+    if launch is not None:
+        data = [stage for stage in arrival if stage[3] > launch]
+        data_delay = arrival[-1][3] - launch
+    else:
+        # A port's arrival follows the clock path of its reference register
+        ports = [index for index, stage in enumerate(arrival) if stage[0] == start_name]
+        if not ports:
+            raise ExcerptError(f"no stage at the start point {start_name}")
+        data = arrival[ports[0]:]
+        data_delay = arrival[-1][3] - (data[0][3] - data[0][2])
     largest = sorted(data, key=lambda stage: -stage[2])[:count]
     text = [f"  start    {start_name}",
             f"  end      {end_name} ({group})",
             f"  slack    {slack:.3f} ns"]
     if launch is not None:
         text.append(f"  launch   clock at the start point {launch:.3f} ns")
+    else:
+        text.append(f"  launch   port arrival {data[0][3]:.3f} ns, input delay and reference clock included")
     if capture is not None:
         text.append(f"  capture  clock at the end point {capture:.3f} ns")
     text.append(f"  data     {data_delay:.3f} ns in {len(data)} stages, largest:")
