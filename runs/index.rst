@@ -26,6 +26,8 @@ tree. Cells count standard cells and SRAMs.
    r05    14334e2, flow of 0794a9c                sign-off run    +0.278   0        +0.068   none       0      812,145     41,529
    r06    14334e2, flow of 0794a9c                sign-off PASS   +0.278   0        +0.068   none       0      812,145     41,529
    r07    14334e2, flow of 349970a                sign-off PASS   +0.278   0        +0.068   none       0      812,145     41,529
+   r08    14334e2, flow of 53e44b2                ECO, 4 checks   +0.589   0        +0.112   none       0      n/a         42,607
+   r09    14334e2, release 1.0 at 5fec115         release run     +0.589   0        +0.112   none       1 open 818,550     42,605
    ====== ======================================= =============== ======== ======== ======== ========== ====== =========== ========
 
 In r04 the hold figure is at the fast corner, and the overflow column counts
@@ -34,7 +36,11 @@ reduced capacity of the global router). In r05 the slack figures are the
 sign-off command's worst over both modes and all three corners, and area and
 cells are its placed figures without fill.
 
+From r08 on, hold is the sign-off command's worst, at the fast corner, and
+the cells of r08 are the flow's count without fill.
+
 Records: ``r01_first_synthesis.rst`` (r01 and r02), ``r03_first_placement.rst``,
-``r04_first_route.rst``, ``r05_first_signoff.rst``, ``r06_signoff_pass.rst``.
-The figures of r06 are recorded in ``signoff.csv``, written by the sign-off
-command's ``--record``.
+``r04_first_route.rst``, ``r05_first_signoff.rst``, ``r06_signoff_pass.rst``,
+``r08_eco_hold.rst`` and ``r09_release.rst``. The figures in ``signoff.csv``
+were written by the sign-off command's ``--record`` on the layout of 5fec115
+and compared in r09.
