@@ -53,8 +53,7 @@ chip takes from the other views.
    Item                                       In the models                           Chip's source
    ========================================== ======================================= ==========================================
    mode ``shift``                             no model                                ``tnr.v``, SPEF and ``tnr_shift.sdc``
-   ``core_rst_n``, ``apb_rst_n``              setup and hold arcs, like a data input  maximum delay and removal waiver of
-                                                                                      ``tnr_func.sdc`` (section 5)
+   removal at ``core_rst_n``, ``apb_rst_n``   no hold arcs                            none needed, waived (section 5)
    ``scan_en``, ``test_mode``                 no arcs, held at 0 in ``func``          ``tnr_shift.sdc``
    unused APB inputs (section 2)              no arcs, the inputs drive nothing       none needed
    tied APB outputs (section 2)               no arcs, tied low                       none needed
@@ -62,24 +61,60 @@ chip takes from the other views.
    ========================================== ======================================= ==========================================
 
 The block itself is signed off with 5% OCV derates, so the chip must apply
-the same 5% to the models. The reset arcs read far more slack than the
-block has (model check below), so the reset budgets must come from the SDC
-view.
+the same 5% to the models.
+
+The model writer leaves out every exception that ends on registers. Its
+reset arcs are therefore plain setup and hold checks against the clock edge
+at the registers, and they read up to 3.1 ns more slack than the block has.
+``make views`` sets these arcs from flat timing of the routed design, at
+each corner in its own session, from the same database and SPEF as the
+model. For every reset pin and every clock that the pin reaches, the setup
+slack under the ``func`` constraints (the maximum delay of section 5) is
+taken from the flat design and from the written model in a wrapper. The
+model's setup table is then moved by the difference, rounded up to 1 ps so
+that the model is never optimistic. The hold arcs of both pins are dropped,
+because removal is waived in the constraints. ``core_rst_n`` has arcs
+against both clocks, because it also resets the settings shadow, whose
+synchronizer runs on ``apb_clk``. The table gives the moves and the setup
+slacks that the model check (below) reads at the reset pins.
+
+.. table:: Reset setup arcs
+
+   ============== ============ ======== ================= ======== =================
+   Pin            Clock        Slow                       Fast
+                               move     slack, flat and   move     slack, flat and
+                               (ns)     model (ns)        (ns)     model (ns)
+   ============== ============ ======== ================= ======== =================
+   ``core_rst_n`` ``core_clk`` +3.142   2.099 and 2.099   +1.369   3.316 and 3.315
+   ``core_rst_n`` ``apb_clk``  +2.098   1.895 and 1.895   +0.917   3.232 and 3.231
+   ``apb_rst_n``  ``apb_clk``  +0.894   9.662 and 9.661   +0.393   10.441 and 10.440
+   ============== ============ ======== ================= ======== =================
+
+The moved arcs hold the reference arrival of the port budgets as well,
+because the flat design counts the input delay from it. Timed as plain
+setup against the clock pin, with no maximum delay, they read less slack
+than the block has, by about the reference arrival and the setup
+uncertainty, which errs on the safe side. The arc of ``core_rst_n``
+against ``apb_clk`` is a crossing and needs the chip's own bound, as in
+``tnr_func.sdc``.
 
 ``make check-model`` times every port group through the model in a wrapper
 and through the flat routed netlist with its SPEF, one corner per session,
 and compares their worst setup and hold slacks with a tolerance of 20 ps.
-Its results on the current views are given below.
+Each reset pin is compared on its own for every clock that it reaches. In
+the wrapper the removal waiver is lifted at the reset pins, so that a hold
+arc in the model would show as a check on one side only. The results on the
+current views are given below.
 
 .. table:: Model check
 
-   ======= ========= ================== ================== ==================================
-   Corner  Groups    Largest setup      Largest hold       Reset group setup slack,
-           compared  difference (ps)    difference (ps)    flat and model (ns)
-   ======= ========= ================== ================== ==================================
-   slow    14        4                  6                  1.895 and 3.993, not judged
-   fast    14        3                  3                  3.232 and 4.148, not judged
-   ======= ========= ================== ================== ==================================
+   ======= ========= ================== ==================
+   Corner  Groups    Largest setup      Largest hold
+           compared  difference (ps)    difference (ps)
+   ======= ========= ================== ==================
+   slow    17        4                  6
+   fast    17        3                  3
+   ======= ========= ================== ==================
 
 2 Pins
 ======
@@ -215,8 +250,10 @@ The SDC view bounds each reset pin's spread to every register, through the
 synchronizer and its test bypass, by one functional period of its clock
 (7.042 ns for ``core_rst_n`` and 20 ns for ``apb_rst_n``), with clock latency
 ignored, on top of the input delay of section 6. Removal from the pins is
-waived, because release is synchronized inside. The chip times its reset
-drivers against these constraints and not against the model's arcs.
+waived, because release is synchronized inside in functional operation and
+the pins stay high in scan shift. The models' setup arcs at the reset pins
+give the slack of this bound, and the models carry no hold arcs there
+(section 1).
 
 6 Port budgets
 ==============

@@ -15,8 +15,9 @@ VIEW_LOGS    = $(VIEWS_WORK)/logs
 FINAL_ODB    = $(FINAL_DIR)/$(DESIGN_NAME).odb
 
 LAYOUT_VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v _logic.v)
-TIMING_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib \
-                                                $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+MODEL_VIEWS  = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+SPEF_VIEWS   = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+TIMING_VIEWS = $(MODEL_VIEWS) $(SPEF_VIEWS)
 SDC_VIEWS    = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 VIEW_SCRIPTS = flow/views_common.tcl $(COMMON)
 
@@ -66,11 +67,32 @@ $(MODEL_SDC) $(VIEWS_WORK)/sdc/$(DESIGN_NAME)_common.sdc &: $(FUNC_SDC_FILE) con
 	! cmp -s constraints/$(DESIGN_NAME)_common.sdc $(VIEWS_WORK)/sdc/$(DESIGN_NAME)_common.sdc
 	! grep -n set_driving_cell $(VIEWS_WORK)/sdc/*.sdc
 
-$(TIMING_VIEWS) &: $(FINAL_ODB) $(MODEL_SDC) flow/write_timing_model.tcl $(VIEW_SCRIPTS)
+WRITTEN_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/$(DESIGN_NAME)_$(corner).written.lib)
+
+$(WRITTEN_MODELS) $(SPEF_VIEWS) &: $(FINAL_ODB) $(MODEL_SDC) flow/write_timing_model.tcl $(VIEW_SCRIPTS)
 	$(call run_pair,flow/write_timing_model.tcl,VIEWS_CORNER,$(word 1,$(VIEW_CORNERS)),$(word 2,$(VIEW_CORNERS)),model)
 
 $(SDC_VIEWS) &: $(FINAL_ODB) $(SDC_SOURCES) flow/write_sdc.tcl $(VIEW_SCRIPTS)
 	$(call run_pair,flow/write_sdc.tcl,VIEWS_MODE,$(word 1,$(VIEW_MODES)),$(word 2,$(VIEW_MODES)),sdc)
+
+# ----------------------------------------------------------------------------
+# Reset arcs
+# ----------------------------------------------------------------------------
+
+# The writer drops the reset pins' maximum delay and removal waiver, which
+# end on registers. Their setup tables are moved to the flat design's slack
+# under the func constraints, and their hold arcs are dropped.
+RESET_ARCS_FLAT    = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/reset_arcs_$(corner).txt)
+RESET_ARCS_SCRIPTS = flow/reset_arcs.tcl flow/model_wrapper.tcl $(FUNC_SDC_FILE) constraints/$(DESIGN_NAME)_common.sdc \
+                     $(VIEW_SCRIPTS)
+
+$(RESET_ARCS_FLAT): export RESET_ARCS_SIDE = flat
+$(RESET_ARCS_FLAT) &: $(FINAL_ODB) $(SPEF_VIEWS) $(RESET_ARCS_SCRIPTS)
+	$(call run_pair,flow/reset_arcs.tcl,VIEWS_CORNER,$(word 1,$(VIEW_CORNERS)),$(word 2,$(VIEW_CORNERS)),reset_flat)
+
+$(MODEL_VIEWS): export RESET_ARCS_SIDE = model
+$(MODEL_VIEWS) &: $(WRITTEN_MODELS) $(RESET_ARCS_FLAT) $(VIEWS_DIR)/$(DESIGN_NAME).v $(RESET_ARCS_SCRIPTS)
+	$(call run_pair,flow/reset_arcs.tcl,VIEWS_CORNER,$(word 1,$(VIEW_CORNERS)),$(word 2,$(VIEW_CORNERS)),reset_model)
 
 # ----------------------------------------------------------------------------
 # Model check
@@ -90,7 +112,7 @@ CHECK_MODEL_REPORT = $(CHECK_MODEL_DIR)/model_$(1).txt
 
 define check_model_corner
 $(call CHECK_MODEL_FLAT,$(1)): $(FINAL_ODB) $(VIEWS_DIR)/$(DESIGN_NAME)_$(1).spef scripts/check_timing_model.tcl \
-                               $(FUNC_SDC_FILE) $(VIEW_SCRIPTS)
+                               flow/model_wrapper.tcl $(FUNC_SDC_FILE) $(VIEW_SCRIPTS)
 	mkdir -p $(CHECK_MODEL_DIR)
 	CHECK_SIDE=flat CHECK_CORNER=$(1) CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).spef CHECK_FLAT=$$@ \
 	  $(PNR_RUN) scripts/check_timing_model.tcl > $(CHECK_MODEL_DIR)/flat_$(1).log 2>&1 || \
@@ -115,22 +137,27 @@ check-model: $(foreach corner,$(VIEW_CORNERS),$(call CHECK_MODEL_FLAT,$(corner))
 	done; \
 	exit $$status
 
-# Bad copies of the slow model, each of which must fail the check
-MODEL_FAULTS      = shift:out_tvalid:rising_edge remove:cur_tready:rising_edge
+# Bad copies of the slow model, each of which must fail the check. A restore
+# puts back the written model's arcs of one type at a reset pin.
+MODEL_FAULTS      = shift:out_tvalid:rising_edge remove:cur_tready:rising_edge \
+                    restore:core_rst_n:setup_rising restore:apb_rst_n:setup_rising restore:core_rst_n:hold_rising
 MODEL_FAULT_DIR   = $(CHECK_MODEL_DIR)/faults
 MODEL_FAULT_CHECK = ^check-model: slow .* (beyond the tolerance|on one side only)
+WRITTEN_SLOW      = $(VIEWS_WORK)/$(DESIGN_NAME)_slow.written.lib
 
 check-model-faults: $(call CHECK_MODEL_FLAT,slow) $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME).v \
-                    tests/faults/model_fault.py
+                    $(WRITTEN_SLOW) tests/faults/model_fault.py
 	mkdir -p $(MODEL_FAULT_DIR)
 	status=0; \
 	for fault in $(MODEL_FAULTS); do \
 	  IFS=: read -r kind pin arc <<< "$$fault"; \
-	  model=$(MODEL_FAULT_DIR)/$${kind}_$${pin}.lib; \
-	  report=$(MODEL_FAULT_DIR)/$${kind}_$${pin}.txt; \
-	  log=$(MODEL_FAULT_DIR)/$${kind}_$${pin}.log; \
+	  model=$(MODEL_FAULT_DIR)/$${kind}_$${pin}_$${arc}.lib; \
+	  report=$(MODEL_FAULT_DIR)/$${kind}_$${pin}_$${arc}.txt; \
+	  log=$(MODEL_FAULT_DIR)/$${kind}_$${pin}_$${arc}.log; \
+	  action=--$$kind; \
+	  if [ $$kind = restore ]; then action="--restore $(WRITTEN_SLOW)"; fi; \
 	  python3 tests/faults/model_fault.py $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $$model \
-	    --pin $$pin --arc $$arc --$$kind || exit 1; \
+	    --pin $$pin --arc $$arc $$action || exit 1; \
 	  if $(call check_model,slow,$$model,$$report,$$log); then \
 	    echo "check-model-faults: the check passed with $$kind of $$arc at $$pin"; status=1; \
 	  elif grep -qE '$(MODEL_FAULT_CHECK)' $$log; then \

@@ -57,8 +57,9 @@ set out [open $work_dir/${design}_$corner.lib w]
 puts -nonewline $out $model
 close $out
 
+# The reset pins' arcs are set from flat timing before the model becomes a view
 set lib_names [lmap lib $::env([string toupper $corner]_LIB_FILES) { file rootname [file tail $lib] }]
-write_with_header $work_dir/${design}_$corner.lib $views_dir/${design}_$corner.lib \
+write_with_header $work_dir/${design}_$corner.lib $work_dir/${design}_$corner.written.lib \
   [view_header ${design}_$corner.lib "Timing model of $design, mode func, [join $lib_names {, }]" /*]
 
 puts [format "views %s: leakage %.3f uW, area %.0f um2, %d s" $corner [expr {$leakage_watts * 1e6}] \

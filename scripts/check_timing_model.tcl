@@ -4,20 +4,17 @@
 
 source flow/common.tcl
 source flow/views_common.tcl
+source flow/model_wrapper.tcl
 
 set corner    $::env(CHECK_CORNER)
 set side      $::env(CHECK_SIDE)
 set flat_file $::env(CHECK_FLAT)
-set design    $::env(DESIGN_NAME)
 
 # ----------------------------------------------------------------------------
 # Port groups
 # ----------------------------------------------------------------------------
 
 proc port_group {name} {
-  if {$name in {core_rst_n apb_rst_n}} {
-    return rst
-  }
   if {$name in {scan_en test_mode}} {
     return test
   }
@@ -27,8 +24,10 @@ proc port_group {name} {
   return $prefix
 }
 
-# {{group direction} {setup hold}}, with INF where no path is timed
-proc group_slacks {} {
+# {{group direction} {setup hold}}, with INF where no path is timed. Each
+# reset pin is its own group for every clock that it reaches, so that one
+# pin or clock cannot hide behind another.
+proc group_slacks {clocks} {
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -38,7 +37,7 @@ proc group_slacks {} {
   set slacks [dict create]
   foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {$name in $clock_ports} {
+    if {$name in $clock_ports || $name in $::reset_pins} {
       continue
     }
     set direction [get_property $port direction]
@@ -62,6 +61,9 @@ proc group_slacks {} {
     }
     dict set slacks $key $worst
   }
+  dict for {pair worst} [reset_slacks $clocks] {
+    dict set slacks [list [join $pair /] input] $worst
+  }
   return $slacks
 }
 
@@ -76,26 +78,20 @@ if {$side eq "flat"} {
   read_constraints $::env(FUNC_SDC_FILE)
   set_propagated_clock [all_clocks]
 
+  set references [reference_arrivals]
   set out [open $flat_file w]
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set words [at_mean_arrival $name]
-    if {[llength $words] != 4} {
-      error "no reference register for $name"
-    }
-    set pin [lindex $words 3]
-    puts $out [list reference $name [get_full_name $pin] \
-      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  dict for {clock reference} $references {
+    puts $out [list reference $clock {*}$reference]
   }
 
   # The reference register shares the root of the tree with every register,
   # which reconvergence pessimism removal credits. The model has no such
   # common path, so the flat slack is compared without the credit.
-  dict for {key slacks} [group_slacks] {
+  dict for {key slacks} [group_slacks [dict keys $references]] {
     puts $out [list crpr $key {*}$slacks]
   }
   sta::set_crpr_enabled 0
-  dict for {key slacks} [group_slacks] {
+  dict for {key slacks} [group_slacks [dict keys $references]] {
     puts $out [list flat $key {*}$slacks]
   }
   close $out
@@ -105,41 +101,6 @@ if {$side eq "flat"} {
 
 # ----------------------------------------------------------------------------
 # Model in a wrapper
-# ----------------------------------------------------------------------------
-
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $lib
-}
-read_liberty $::env(CHECK_MODEL)
-
-set report  $::env(CHECK_REPORT)
-set wrapper [file rootname $report]_wrapper.v
-set ports {}
-set declarations {}
-set in [open $views_dir/$design.v r]
-while {[gets $in line] >= 0} {
-  if {[regexp {^\s*(input|output|inout)\s+(\[[0-9]+:[0-9]+\]\s+)?([^\s;]+)\s*;} $line -> direction range name]} {
-    lappend ports $name
-    lappend declarations " $direction $range$name;"
-  } elseif {[llength $declarations] > 0} {
-    break
-  }
-}
-close $in
-if {[llength $ports] == 0} {
-  error "no port declarations in $views_dir/$design.v"
-}
-set out [open $wrapper w]
-puts $out "module ${design}_model_check ([join $ports {, }]);"
-puts $out [join $declarations \n]
-puts $out " $design u_$design ([join [lmap port $ports { format .%s(%s) $port $port }] {, }]);"
-puts $out "endmodule"
-close $out
-read_verilog $wrapper
-link_design ${design}_model_check
-
-# ----------------------------------------------------------------------------
-# Port budgets
 # ----------------------------------------------------------------------------
 
 set flat [dict create]
@@ -156,61 +117,21 @@ while {[gets $in line] >= 0} {
 }
 close $in
 
-# The budgets count from the reference register's clock arrival, which the
-# model has no pin for. The helper's procs are replaced once the constraints
-# have sourced them, so that the port delays refer to virtual clocks that
-# carry the flat design's reference arrival, and the virtual clocks take the
-# real clocks' uncertainty.
-proc port_clock {clock} {
-  set name ${clock}_ports
-  if {[llength [get_clocks -quiet $name]] == 0} {
-    create_clock -name $name -period [get_property [get_clocks $clock] period]
-    lassign [dict get $::references $clock] early late
-    set_clock_latency -min $early [get_clocks $name]
-    set_clock_latency -max $late  [get_clocks $name]
-  }
-  return [list -clock $name]
-}
+set report $::env(CHECK_REPORT)
+link_model_wrapper $corner $::env(CHECK_MODEL) [file rootname $report]_wrapper.v
+read_wrapper_constraints $references
 
-proc replace_helper {command code result op} {
-  if {[file normalize [lindex $command end]] eq [file normalize $::env(SIGNOFF_SDC_DIR)/sdc.tcl]} {
-    proc ::at_mean_arrival {clock} { port_clock $clock }
-    incr ::helper_replaced
-  }
-}
-
-set uncertainties {}
-proc record_uncertainty {command code result op} {
-  lappend ::uncertainties [lrange $command 1 end]
-}
-
-set helper_replaced 0
-trace add execution source leave replace_helper
-trace add execution set_clock_uncertainty leave record_uncertainty
-read_sdc $::env(FUNC_SDC_FILE)
-trace remove execution source leave replace_helper
-trace remove execution set_clock_uncertainty leave record_uncertainty
-if {$helper_replaced == 0} {
-  error "the constraints sourced no helper from $::env(SIGNOFF_SDC_DIR)"
-}
-
-set real_clocks [lmap clock [dict keys $references] { get_clocks $clock }]
-set_propagated_clock $real_clocks
-foreach arguments $uncertainties {
-  foreach clock [get_clocks [lindex $arguments end]] {
-    set_clock_uncertainty {*}[lrange $arguments 0 end-1] [get_clocks [get_name $clock]_ports]
-  }
-}
+# The removal waiver ends on the registers, which in the wrapper is the model
+# itself, so it would hide any hold arc at the reset pins. A chip that times
+# the block with the model has no such waiver, so it is lifted here.
+unset_path_exceptions -hold -from [get_ports $reset_pins]
 
 # ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
 
-# The model keeps no exception that ends on registers, so the reset pins'
-# maximum delay and removal waiver are missing from it
-set unjudged {rst}
 set tolerance $::env(CHECK_MODEL_TOLERANCE)
-set model [group_slacks]
+set model [group_slacks [dict keys $references]]
 
 # Kept as text, because expr reads INF as a number
 proc table_slack {table key index} {
@@ -253,10 +174,6 @@ foreach key [lsort [lsort -unique [concat [dict keys $flat] [dict keys $model]]]
       set credit [picoseconds [expr {$crpr_slack - $flat_slack}]]
     }
     lappend row $flat_slack $model_slack $difference $credit
-    if {$group in $unjudged} {
-      set verdict "not judged"
-      continue
-    }
     if {$difference eq "one side"} {
       lappend faults "$corner $group $direction $check timed on one side only (flat $flat_slack, model $model_slack)"
       set verdict fail
@@ -272,7 +189,7 @@ set out [open $report w]
 puts $out "Port slack of $::env(CHECK_MODEL) against the flat routed design, corner $corner"
 puts $out "Slack in ns, differences (model - flat) and CRPR credit in ps, tolerance [picoseconds $tolerance] ps"
 puts $out ""
-set format "%-6s %-7s %9s %9s %8s %6s %9s %9s %8s %6s  %s"
+set format "%-19s %-4s %9s %9s %8s %6s %9s %9s %8s %6s  %s"
 puts $out [format $format Group Dir "setup" "setup" "setup" "setup" "hold" "hold" "hold" "hold" ""]
 puts $out [format $format "" "" flat model diff crpr flat model diff crpr Verdict]
 foreach row $rows {
