@@ -77,8 +77,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 set original_cells [dict create]
+set original_places [dict create]
 foreach inst [$block getInsts] {
   dict set original_cells [$inst getName] [[$inst getMaster] getName]
+  dict set original_places [$inst getName] [$inst getLocation]
 }
 
 # ----------------------------------------------------------------------------
@@ -93,20 +95,23 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Cells that kept their size stay where they are, so only new and resized
 # cells take legal sites
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $original_cells $name] &&
-      [dict get $original_cells $name] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_changed_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::original_cells $name] &&
+        [dict get $::original_cells $name] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed_cells
 
 # ----------------------------------------------------------------------------
 # Touched nets
@@ -153,7 +158,7 @@ detailed_route -output_drc $reports/detail_route_drc.rpt -verbose 1
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 if {$antennas > 0} {
   repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_placement
+  legalize_changed_cells
   detailed_route -output_drc $reports/detail_route_drc.rpt -verbose 1
   set antennas [check_antennas -report_file $reports/antenna.rpt]
 }
@@ -162,7 +167,8 @@ set changed_rows [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $original_cells $name] ||
-      [dict get $original_cells $name] ne [[$inst getMaster] getName]} {
+      [dict get $original_cells $name] ne [[$inst getMaster] getName] ||
+      [dict get $original_places $name] ne [$inst getLocation]} {
     set box [$inst getBBox]
     dict lappend changed_rows [$box yMin] [list [$box xMin] [$box xMax]]
   }
