@@ -38,6 +38,7 @@ foreach inst $srams {
 # ----------------------------------------------------------------------------
 
 clock_tree_synthesis \
+  -buf_list $::env(CTS_BUF_LIST) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE)
 
