@@ -341,10 +341,11 @@ $(FLOW_DIR)/images/8_detail_place.png: $(FLOW_DIR)/8_detail_place.odb flow/save_
 
 .PHONY: check-xbus check-stall report-stall check-routed
 
-CHECK_DIR     ?= build/checks
-CHECK_NETLIST ?= $(FINAL_DIR)/tnr.v
-ROUTED_DEF    ?= $(FINAL_DIR)/tnr.def
-STALL_CORNERS ?= slow fast
+CHECK_DIR        ?= build/checks
+CHECK_NETLIST    ?= $(FINAL_DIR)/tnr.v
+CHECK_PLACED_DEF ?= $(FLOW_DIR)/8_detail_place.def
+ROUTED_DEF       ?= $(FINAL_DIR)/tnr.def
+STALL_CORNERS    ?= slow fast
 
 # These read the final files as they stand and never rebuild them, so a
 # missing file fails the check
@@ -352,9 +353,17 @@ check-xbus: scripts/check_xbus_latency.tcl scripts/netlist_walk.tcl
 	mkdir -p $(CHECK_DIR)
 	CHECK_NETLIST=$(CHECK_NETLIST) $(VIEW_RUN) scripts/check_xbus_latency.tcl 2>&1 | tee $(CHECK_DIR)/xbus.log
 
-check-stall: scripts/check_stall_stage.tcl scripts/netlist_walk.tcl
+# The stage check, then the hold copies' placement on the placed and the
+# final layout, all three run even when one fails
+check-stall: scripts/check_stall_stage.tcl scripts/check_hold_place.tcl scripts/netlist_walk.tcl
 	mkdir -p $(CHECK_DIR)
-	CHECK_NETLIST=$(CHECK_NETLIST) $(VIEW_RUN) scripts/check_stall_stage.tcl 2>&1 | tee $(CHECK_DIR)/stall_stage.log
+	status=0; \
+	CHECK_NETLIST=$(CHECK_NETLIST) $(VIEW_RUN) scripts/check_stall_stage.tcl 2>&1 | tee $(CHECK_DIR)/stall_stage.log || status=1; \
+	for layout in placed:$(CHECK_PLACED_DEF) final:$(ROUTED_DEF); do \
+	  HOLD_DEF=$${layout#*:} $(VIEW_RUN) scripts/check_hold_place.tcl > $(CHECK_DIR)/hold_place_$${layout%%:*}.log 2>&1 || status=1; \
+	  grep -v '^\[INFO' $(CHECK_DIR)/hold_place_$${layout%%:*}.log || true; \
+	done; \
+	exit $$status
 
 # One corner a session, both run even when the first fails
 report-stall: scripts/report_stall_path.tcl scripts/netlist_walk.tcl

@@ -289,7 +289,12 @@ The hold drives thousands of enables across the outline, most of them
 clock-gate enables. It is registered in four copies, each loaded straight from
 the port logic and placed in the region that it drives: the forward column,
 the long-term column, the centre lanes, and the blend with the output. The
-copies are kept apart in synthesis.
+copies are kept apart in synthesis. After a first global placement each copy
+is moved to the centroid of the enables that it drives, or to the nearest
+spot two rows clear of the SRAM keep-outs and the crossing-channel
+blockages, and the placement is run again around the four copies. The
+placer alone put all four by the south edge, up to 700 um from their
+enables.
 
 The skid has two entries and receives a beat at most every four cycles, so it
 never overflows. The RTL asserts this.
@@ -504,10 +509,18 @@ Each was seen to fail on a bad input.
    ``check-xbus``     every crossing-bus bit through exactly two reset-free flops
                       on ``core_clk`` in the final netlist
    ``check-stall``    every pipeline clock gate, SRAM read enable and frozen
-                      register one register stage from ``out_tready``
+                      register one register stage from ``out_tready``, and the
+                      place of each hold copy in the placed and final layouts
    ``report-stall``   worst slack and transition of the stall path at the slow
                       and fast corners, with extracted parasitics
    ================== =============================================================
+
+For the hold copies, the core is split into regions at the inner edges of
+the two SRAM columns and at the south edge of their lowest SRAMs. Each copy
+must lie in the region that section 7 assigns to it. A copy outside it passes
+only within 100 um (Manhattan) of the centroid of the enables that it drives,
+because the readers' registers spill over the column edges. The bound is the
+height of one pin channel.
 
 13.3 Sign-off
 -------------

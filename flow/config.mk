@@ -122,6 +122,7 @@ export SYNC_FIRST_STAGE  = *first_stage*
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY     = 0.62
+export HOLD_COPY_PATTERN = u_hold_ctrl.hold_*_q*
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -85,22 +85,6 @@ foreach inst $hold_copies {
 # Stage from the hold copies
 # ----------------------------------------------------------------------------
 
-proc load_kind {iterm} {
-  set inst [$iterm getInst]
-  set pin [[$iterm getMTerm] getName]
-  if {[inst_role $inst] eq "macro"} {
-    return [expr {$pin in {B_MEN B_REN} ? "sram_$pin" : "sram_other"}]
-  }
-  if {[$inst findITerm GCLK] ne "NULL"} {
-    return [expr {$pin eq "GATE" ? "clock_gate" : "other"}]
-  }
-  switch $pin {
-    D       { return register }
-    SCD     { return scan }
-    default { return other }
-  }
-}
-
 set kinds {clock_gate sram_B_MEN sram_B_REN register sram_other other scan}
 set counts [dict create]
 set reached [dict create]

@@ -151,6 +151,23 @@ proc combinational_loads {nets} {
   return [dict create pins $pins ports $ports nets [dict values $visited]]
 }
 
+# Kind of a register or macro input that a cone reaches
+proc load_kind {iterm} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  if {[inst_role $inst] eq "macro"} {
+    return [expr {$pin in {B_MEN B_REN} ? "sram_$pin" : "sram_other"}]
+  }
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    return [expr {$pin eq "GATE" ? "clock_gate" : "other"}]
+  }
+  switch $pin {
+    D       { return register }
+    SCD     { return scan }
+    default { return other }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Repeater chains
 # ----------------------------------------------------------------------------
