@@ -44,3 +44,18 @@ Records: ``r01_first_synthesis.rst`` (r01 and r02), ``r03_first_placement.rst``,
 ``r08_eco_hold.rst`` and ``r09_release.rst``. The figures in ``signoff.csv``
 were written by the sign-off command's ``--record`` on the layout of 5fec115
 and compared in r09.
+
+2 Releases
+==========
+
+The repository holds no release tags, so each release is named by its
+commit alone.
+
+.. table:: Releases
+
+   ======= ======== ========= ====================================================
+   Release Commit   Run       Verdict
+   ======= ======== ========= ====================================================
+   1.0     5fec115  r09       SIGNOFF FAIL with ``--release``: 30 checks passed,
+                              and TopMetal2 density (TM2.c) is open
+   ======= ======== ========= ====================================================

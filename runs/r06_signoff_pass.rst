@@ -29,7 +29,7 @@ r04 byte for byte. The whole sign-off run with ``--record`` then wrote
    PASS  drc          3 of 3 items passed
    PASS  lvs          10 of 10 items passed
    PASS  ir           2 of 2 items passed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         no lock was compared (one line of the report, shortened here)
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS tnr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
