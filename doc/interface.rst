@@ -356,7 +356,12 @@ resource.
    commit done between those two beats                takes effect whole with that frame or with the
                                                       next one
    output stall while a pending commit loads          the load waits for the stall to end, and the
-                                                      frame's first block uses the new set whole
+                                                      frame's first block uses the new set whole.
+                                                      A frame starts a new row, which leaves a slot
+                                                      of the blend empty, so a stall meets a pending
+                                                      load only at the end of the frame before.
+                                                      ``out_tready`` low while the skid has room is
+                                                      no stall and delays no load
    commit after a core reset, before ``BUSY`` rises   accepted, and the reload delivers it
    core reset during a settings transfer              the transfer completes after the reset, and the
                                                       reloaded settings are the newest committed set

@@ -467,7 +467,9 @@ checks no block. The runs are listed below.
    ``workload``             three rows of 1920 samples, feeds and output always ready,
                             throughput figure and the activity for power
    ``stalls``               random output ready, a TVALID-first slave, a 200-cycle stall
-                            at a frame's last block after a commit
+                            at a frame's last block after a commit, a stall from the
+                            seventh beat of a frame's last block while a commit waits
+                            to load, with BUSY read through the stall
    ``backpressure``         gaps on every input, feeds paced at the feed rule
    ``rows``                 two rows of 1920 and two of 960, next row's block waiting
    ``clamp``                vectors at and beyond every window edge, both references,
@@ -479,7 +481,8 @@ checks no block. The runs are listed below.
    ``resets`` (two seeds)   each reset alone in a block and in a column, an access in the
                             first ready cycle, both resets together at the minimum
                             length, random start state, resync on row tags near a row end,
-                            reload of the committed set
+                            reload of the committed set, a commit set up after a minimum
+                            core reset and done before BUSY rises for the reload
    ``apb_sweep``            an APB reset at each of 63 points of one settings transfer
    ``mixed`` (two seeds)    random mixture of the cases above
    ======================== ==============================================================
