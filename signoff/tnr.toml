@@ -114,3 +114,30 @@ built     = "build/views/tnr_*.sdc"
 
 [decks]
 density = true
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/settings_load_in_stall.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/commit_lost_before_reload.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_outside_window.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/skid_hold_on_push.patch"
+fails = "bench"
+
+[[fault]]
+name    = "hold_copy_moved"
+build   = "python3 tests/faults/move_hold_copy.py build/final/tnr.def"
+command = "make check-stall"
+says    = "outside its region"
+needs   = ["build/final/tnr.def", "build/final/tnr.v", "build/flow/8_detail_place.def"]
