@@ -65,7 +65,7 @@ the same 5% to the models.
 
 The model writer leaves out every exception that ends on registers. Its
 reset arcs are therefore plain setup and hold checks against the clock edge
-at the registers, and they read up to 3.1 ns more slack than the block has.
+at the registers, and they read up to 3.5 ns more slack than the block has.
 ``make views`` sets these arcs from flat timing of the routed design, at
 each corner in its own session, from the same database and SPEF as the
 model. For every reset pin and every clock that the pin reaches, the setup
@@ -85,9 +85,9 @@ slacks that the model check (below) reads at the reset pins.
                                move     slack, flat and   move     slack, flat and
                                (ns)     model (ns)        (ns)     model (ns)
    ============== ============ ======== ================= ======== =================
-   ``core_rst_n`` ``core_clk`` +3.142   2.099 and 2.099   +1.369   3.316 and 3.315
-   ``core_rst_n`` ``apb_clk``  +2.098   1.895 and 1.895   +0.917   3.232 and 3.231
-   ``apb_rst_n``  ``apb_clk``  +0.894   9.662 and 9.661   +0.393   10.441 and 10.440
+   ``core_rst_n`` ``core_clk`` +3.526   1.964 and 1.964   +1.499   3.275 and 3.275
+   ``core_rst_n`` ``apb_clk``  +2.303   1.751 and 1.750   +0.990   3.187 and 3.187
+   ``apb_rst_n``  ``apb_clk``  +0.892   9.628 and 9.628   +0.392   10.427 and 10.426
    ============== ============ ======== ================= ======== =================
 
 The moved arcs hold the reference arrival of the port budgets as well,
@@ -112,8 +112,8 @@ current views are given below.
    Corner  Groups    Largest setup      Largest hold
            compared  difference (ps)    difference (ps)
    ======= ========= ================== ==================
-   slow    17        4                  6
-   fast    17        3                  3
+   slow    18        4                  3
+   fast    18        3                  2
    ======= ========= ================== ==================
 
 2 Pins
@@ -208,8 +208,8 @@ model check, with the 5% derates, early and late).
    Clock        func    shift   Insertion, slow   Insertion, fast   Reference, slow   Reference, fast
                 (ns)    (ns)    (ns)              (ns)              (ns)              (ns)
    ============ ======= ======= ================= ================= ================= =================
-   ``core_clk`` 7.042   20      0.589 to 1.687    0.273 to 0.783    1.417 to 1.708    0.620 to 0.747
-   ``apb_clk``  20      20      0.427 to 0.474    0.201 to 0.231    0.417 to 0.504    0.183 to 0.223
+   ``core_clk`` 7.042   20      1.041 to 2.224    0.455 to 0.946    1.624 to 1.911    0.689 to 0.819
+   ``apb_clk``  20      20      0.425 to 0.468    0.202 to 0.225    0.419 to 0.498    0.183 to 0.220
    ============ ======= ======= ================= ================= ================= =================
 
 The chip's tree is balanced to the reference arrival, so that the port
