@@ -86,7 +86,7 @@ slacks that the model check (below) reads at the reset pins.
                                (ns)     model (ns)        (ns)     model (ns)
    ============== ============ ======== ================= ======== =================
    ``core_rst_n`` ``core_clk`` +3.526   1.964 and 1.964   +1.499   3.275 and 3.275
-   ``core_rst_n`` ``apb_clk``  +2.303   1.751 and 1.750   +0.990   3.187 and 3.187
+   ``core_rst_n`` ``apb_clk``  +2.302   1.751 and 1.751   +0.990   3.187 and 3.187
    ``apb_rst_n``  ``apb_clk``  +0.892   9.628 and 9.628   +0.392   10.427 and 10.426
    ============== ============ ======== ================= ======== =================
 
@@ -113,7 +113,7 @@ current views are given below.
            compared  difference (ps)    difference (ps)
    ======= ========= ================== ==================
    slow    18        4                  3
-   fast    18        3                  2
+   fast    18        3                  3
    ======= ========= ================== ==================
 
 2 Pins
@@ -208,7 +208,7 @@ model check, with the 5% derates, early and late).
    Clock        func    shift   Insertion, slow   Insertion, fast   Reference, slow   Reference, fast
                 (ns)    (ns)    (ns)              (ns)              (ns)              (ns)
    ============ ======= ======= ================= ================= ================= =================
-   ``core_clk`` 7.042   20      1.041 to 2.224    0.455 to 0.946    1.624 to 1.911    0.689 to 0.819
+   ``core_clk`` 7.042   20      1.041 to 2.225    0.455 to 0.946    1.625 to 1.911    0.688 to 0.819
    ``apb_clk``  20      20      0.425 to 0.468    0.202 to 0.225    0.419 to 0.498    0.183 to 0.220
    ============ ======= ======= ================= ================= ================= =================
 

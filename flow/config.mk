@@ -172,6 +172,10 @@ export HOLD_SLACK_MARGIN   = 0.1
 # the same layout, so the ECO on extracted wires aims that much further
 export ECO_HOLD_MARGIN     = 0.12
 
+# Sign-off read the worst setup path 0.22 ns below the ECO's own figure
+# (+0.210 against +0.430 ns), so the ECO repairs setup up to 0.5 ns
+export ECO_SETUP_MARGIN    = 0.5
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------

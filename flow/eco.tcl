@@ -90,7 +90,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Cells that kept their size stay where they are, so only new and resized
