@@ -533,6 +533,31 @@ configuration of the sign-off folder, which includes the locked limits. The
 modes are ``func`` and ``shift``, timed at the slow, typical and fast corners
 with extracted parasitics and 5% OCV.
 
+The configuration lists five faults that the sign-off command plants in a
+copy of the project, each of which must fail a check that passes without
+it. They are given in the table below, with their patches and scripts in
+``tests/faults``.
+
+.. table:: Planted faults
+
+   ============================== ================================================ ===============
+   Fault                          Change                                           Caught by
+   ============================== ================================================ ===============
+   settings load in a stall       a pending set loads as soon as the hold is set   bench
+   commit lost before the reload  a commit before ``BUSY`` rises leaves the        bench
+                                  shadow unchanged
+   reads outside the window       every window read enables all four SRAMs         bench, through
+                                                                                   the SRAM
+                                                                                   collision
+                                                                                   assertion
+   hold only on a push            the skid asks for the hold only in the cycle     bench, through
+                                  of a push                                        the skid
+                                                                                   overflow
+                                                                                   assertion
+   hold copy moved                the forward hold copy placed on a long-term      ``check-stall``
+                                  SRAM in the final DEF
+   ============================== ================================================ ===============
+
 14 RTL freeze
 =============
 
