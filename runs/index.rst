@@ -28,6 +28,9 @@ tree. Cells count standard cells and SRAMs.
    r07    14334e2, flow of 349970a                sign-off PASS   +0.278   0        +0.068   none       0      812,145     41,529
    r08    14334e2, flow of 53e44b2                ECO, 4 checks   +0.589   0        +0.112   none       0      n/a         42,607
    r09    14334e2, release 1.0 at 5fec115         release run     +0.589   0        +0.112   none       1 open 818,550     42,605
+   r10    14334e2, flow of 742669a                10 checks       +0.210   0        +0.132   none       1 open n/a         n/a
+   r11    14334e2, flow of d054d4a                sign-off OPEN   +0.466   0        +0.132   none       1 open 823,825     43,145
+   r12    14334e2, release 1.0.1 at a7fcc5b       release run     +0.466   0        +0.132   none       1 open 823,825     43,145
    ====== ======================================= =============== ======== ======== ======== ========== ====== =========== ========
 
 In r04 the hold figure is at the fast corner, and the overflow column counts
@@ -37,13 +40,15 @@ sign-off command's worst over both modes and all three corners, and area and
 cells are its placed figures without fill.
 
 From r08 on, hold is the sign-off command's worst, at the fast corner, and
-the cells of r08 are the flow's count without fill.
+the cells of r08 are the flow's count without fill. In r10 the slack
+figures come from sign-off's slack check, run with nine other checks.
 
 Records: ``r01_first_synthesis.rst`` (r01 and r02), ``r03_first_placement.rst``,
 ``r04_first_route.rst``, ``r05_first_signoff.rst``, ``r06_signoff_pass.rst``,
-``r08_eco_hold.rst`` and ``r09_release.rst``. The figures in ``signoff.csv``
-were written by the sign-off command's ``--record`` on the layout of 5fec115
-and compared in r09.
+``r08_eco_hold.rst``, ``r09_release.rst``, ``r10_hold_copies.rst`` and
+``r12_release.rst`` (r11 and r12). The figures in ``signoff.csv`` were
+written by the sign-off command's ``--record`` in r11, on the layout of
+d054d4a, and compared in r12.
 
 2 Releases
 ==========
@@ -58,4 +63,7 @@ commit alone.
    ======= ======== ========= ====================================================
    1.0     5fec115  r09       SIGNOFF FAIL with ``--release``: 30 checks passed,
                               and TopMetal2 density (TM2.c) is open
+   1.0.1   a7fcc5b  r12       SIGNOFF FAIL with ``--release``: 31 checks passed,
+                              faults 5 of 5, and TM2.c is open (r11 without
+                              ``--release``: SIGNOFF OPEN)
    ======= ======== ========= ====================================================
