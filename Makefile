@@ -65,9 +65,11 @@ $(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/7_stitch.odb flow/detail_place.tcl $
 $(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/8_detail_place.odb flow/clock_tree.tcl flow/sram_clock.tcl $(COMMON)
 $(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/9_cts.odb flow/global_route.tcl $(COMMON)
 $(FLOW_DIR)/11_detail_route.odb: $(FLOW_DIR)/10_global_route.odb flow/detail_route.tcl $(COMMON)
-$(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/11_detail_route.spef flow/eco.tcl $(COMMON)
+ROUTED_SPEF = $(foreach corner,slow fast,$(FLOW_DIR)/11_detail_route_$(corner).spef)
 
-$(FLOW_DIR)/11_detail_route.spef: $(FLOW_DIR)/11_detail_route.odb flow/extract_stage.tcl $(COMMON)
+$(FLOW_DIR)/12_eco.odb: $(ROUTED_SPEF) flow/eco.tcl $(COMMON)
+
+$(ROUTED_SPEF) &: $(FLOW_DIR)/11_detail_route.odb flow/extract_stage.tcl $(COMMON)
 	EXTRACT_STAGE=11_detail_route $(PNR_RUN) flow/extract_stage.tcl 2>&1 | tee $(LOG_DIR)/11_extract.log
 
 STAGE_SCRIPT = $(firstword $(filter flow/%.tcl,$(filter-out $(COMMON),$^)))
@@ -213,6 +215,40 @@ clean:
 # A script of one's own with the flow's settings, such as a look at a stage
 run:
 	$(PNR_RUN) $(SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Correlation with sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: correlate
+
+# The ECO's view of the routed design against a sign-off run of the final
+# layout, on each check's worst endpoints in each mode and corner. Fails
+# where the ECO reads more slack than its margin covers.
+CORR_SIGNOFF_RUN ?= build/signoff/$(DESIGN_NAME)
+CORR_STAGE       ?= $(FLOW_DIR)/12_eco.odb
+CORR_DIR         ?= build/correlation
+CORR_CORNERS      = slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+correlate: scripts/correlate_slack.tcl
+	mkdir -p $(CORR_DIR)
+	status=0; \
+	for mode in func shift; do \
+	  pids=""; \
+	  for entry in $(CORR_CORNERS); do \
+	    corner=$${entry%%:*}; \
+	    CORR_STAGE=$(CORR_STAGE) CORR_MODE=$$mode CORR_CORNER=$$corner \
+	      CORR_SIGNOFF=$(CORR_SIGNOFF_RUN)/timing/$$mode/$${entry#*:}/sta.tsv \
+	      CORR_SPEF=scaled:$$(echo $(EXTRACTION_CAP_SCALE) | tr ' ' '\n' | grep -A1 -x $$corner | tail -n 1) \
+	      CORR_OUT=$(CORR_DIR)/$${mode}_$$corner.tsv \
+	      CORR_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CORR_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	      $(REPORT_RUN) scripts/correlate_slack.tcl > $(CORR_DIR)/$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	grep -h -e '^correlation:' -e 'more slack than sign-off' -e '^Error' $(CORR_DIR)/*.log | tee $(CORR_DIR)/summary.txt; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Simulation checks

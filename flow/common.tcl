@@ -82,3 +82,50 @@ proc find_site {name} {
   }
   error "no library has the site $name"
 }
+
+# Copy of a SPEF file whose capacitance unit is scaled
+proc scale_spef_capacitance {source target scale} {
+  set in [open $source]
+  set out [open $target w]
+  set found 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      puts $out [format "*C_UNIT %g %s" [expr {$value * $scale}] $unit]
+      set found 1
+      break
+    }
+    puts $out $line
+  }
+  if {!$found} {
+    error "no *C_UNIT line in the header of $source"
+  }
+  fcopy $in $out
+  close $in
+  close $out
+}
+
+# Sign-off extracts the layout once and scales the capacitance for its slow
+# and fast corners. Timing after routing does the same, one SPEF a corner.
+proc read_extracted_parasitics {prefix corners} {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+  write_spef $prefix.spef
+  foreach corner $corners {
+    set scale [dict get $::env(EXTRACTION_CAP_SCALE) $corner]
+    scale_spef_capacitance $prefix.spef ${prefix}_$corner.spef $scale
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner ${prefix}_$corner.spef
+    } else {
+      read_spef ${prefix}_$corner.spef
+    }
+  }
+}
+
+proc read_corner_parasitics {prefix corners} {
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner ${prefix}_$corner.spef
+    } else {
+      read_spef ${prefix}_$corner.spef
+    }
+  }
+}

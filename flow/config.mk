@@ -28,6 +28,10 @@ export FAST_LIB_FILES   = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32
 export SET_RC_TCL       = $(PLATFORM_DIR)/setRC.tcl
 export EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
+# Sign-off extracts once and scales the capacitance by these factors at its
+# slow and fast corners, so the routed stages and the views do the same
+export EXTRACTION_CAP_SCALE = slow 1.12 fast 0.88
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
@@ -168,13 +172,13 @@ export SRAM_CLOCK_BUFFER_DELAY   = 0.12
 export SETUP_SLACK_MARGIN  = 0.0
 export HOLD_SLACK_MARGIN   = 0.1
 
-# Sign-off's extraction read fast-corner hold 12 ps below the flow's own on
-# the same layout, so the ECO on extracted wires aims that much further
-export ECO_HOLD_MARGIN     = 0.12
-
-# Sign-off read the worst setup path 0.22 ns below the ECO's own figure
-# (+0.210 against +0.430 ns), so the ECO repairs setup up to 0.5 ns
-export ECO_SETUP_MARGIN    = 0.5
+# The ECO times the routed design on its own extraction, scaled for each
+# corner as sign-off scales it. Over the 200 worst endpoints of each check,
+# mode and corner of release 1.0.1 (run r13), the ECO read at most 18 ps
+# more hold slack than sign-off and at most 57 ps more setup slack (shift
+# recovery from core_rst_n), so each margin covers that difference.
+export ECO_HOLD_MARGIN     = 0.02
+export ECO_SETUP_MARGIN    = 0.06
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -34,7 +34,7 @@ proc report_eco {name} {
 
 # The parasitics come from a session of their own, so that extraction
 # keeps its hands off this database
-read_spef $::flow_dir/11_detail_route.spef
+read_corner_parasitics $::flow_dir/11_detail_route {slow fast}
 report_eco before
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -220,7 +220,7 @@ save_stage 12_eco
 # ----------------------------------------------------------------------------
 
 # After the database is written, since extraction drops the router's patches
-extract_for_timing $::env(EXTRACTION_RULES)
+read_extracted_parasitics $reports/12_eco {slow fast}
 report_eco after
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -12,3 +12,7 @@ load_stage $stage
 
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $::flow_dir/$stage.spef
+foreach corner {slow fast} {
+  scale_spef_capacitance $::flow_dir/$stage.spef $::flow_dir/${stage}_$corner.spef \
+    [dict get $::env(EXTRACTION_CAP_SCALE) $corner]
+}

@@ -50,7 +50,7 @@ switch $::env(REPORT_PARASITICS) {
     estimate_parasitics -global_routing
   }
   extraction {
-    extract_for_timing $::env(EXTRACTION_RULES)
+    read_extracted_parasitics $reports/extracted_$corner $corner
   }
   default {
     error "unknown parasitics $::env(REPORT_PARASITICS)"

@@ -12,7 +12,7 @@ set design $::env(DESIGN_NAME)
 # The port budgets name the register nearest the mean clock arrival, so the
 # constraints are read once the clock nets are extracted
 load_corner slow
-extract_for_timing $::env(EXTRACTION_RULES)
+read_extracted_parasitics $work_dir/${design}_extracted_$mode slow
 read_constraints constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
 

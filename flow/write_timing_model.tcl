@@ -10,14 +10,13 @@ set corner $::env(VIEWS_CORNER)
 set design $::env(DESIGN_NAME)
 
 load_corner $corner
-extract_for_timing $::env(EXTRACTION_RULES)
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
-write_spef $work_dir/${design}_$corner.raw.spef
-write_with_header $work_dir/${design}_$corner.raw.spef $views_dir/${design}_$corner.spef \
+read_extracted_parasitics $work_dir/${design}_extracted_$corner $corner
+write_with_header $work_dir/${design}_extracted_${corner}_$corner.spef $views_dir/${design}_$corner.spef \
   [view_header ${design}_$corner.spef "Parasitics of $design at the $corner corner" //]
 
 # ----------------------------------------------------------------------------

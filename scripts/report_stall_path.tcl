@@ -21,10 +21,9 @@ read_constraints $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 
-# The extraction reaches the timer only through a SPEF
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(STALL_SPEF)
-read_spef $::env(STALL_SPEF)
+# The extraction reaches the timer only through a SPEF, scaled for the
+# corner as sign-off scales it
+read_extracted_parasitics [file rootname $::env(STALL_SPEF)] $corner
 
 # Drivers left without parasitics, by name without escapes
 tee -quiet -variable text {report_parasitic_annotation -report_unannotated}
