@@ -430,3 +430,73 @@ POWER_SOURCES ?= signoff/tnr.power.toml
 power-sources: scripts/power_sources.py
 	python3 scripts/power_sources.py $(FINAL_DIR)/tnr.def $(POWER_SOURCES) \
 	  --width $(CHIP_TM2_WIDTH) --pitch $(CHIP_TM2_PITCH) --offset $(CHIP_TM2_OFFSET)
+
+# ----------------------------------------------------------------------------
+# Layout figures
+# ----------------------------------------------------------------------------
+
+.PHONY: count count-faults
+
+COUNT_STAGE    ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
+COUNT_OUT      ?= build/count/$(basename $(notdir $(COUNT_STAGE)))
+COUNT_SPEF_DIR ?=
+COUNT_POWER    ?=
+COUNT_CORNERS  ?= slow fast
+
+# Reads the layout as it stands and never rebuilds it. One corner a
+# session, all side by side, and the figures that do not depend on the
+# corner must agree between them.
+count: scripts/count_layout.tcl flow/sram_clock.tcl $(FUNC_SDC_FILE) $(COMMON)
+	mkdir -p $(COUNT_OUT)
+	rm -f $(COUNT_OUT)/report_*.txt $(COUNT_OUT)/summary*.txt
+	jobs=""; \
+	for corner in $(COUNT_CORNERS); do \
+	  COUNT_STAGE=$(COUNT_STAGE) COUNT_CORNER=$$corner COUNT_SPEF_DIR=$(COUNT_SPEF_DIR) \
+	  COUNT_POWER=$(COUNT_POWER) COUNT_REPORT=$(COUNT_OUT)/report_$$corner.txt \
+	  COUNT_SUMMARY=$(COUNT_OUT)/summary_$$corner.txt \
+	    $(REPORT_RUN) scripts/count_layout.tcl > $(COUNT_OUT)/count_$$corner.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	status=0; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for corner in $(COUNT_CORNERS); do \
+	  grep -h -e '^count_layout' -e '^Error' $(COUNT_OUT)/count_$$corner.log || true; \
+	done; \
+	test $$status -eq 0
+	sort -u $(foreach corner,$(COUNT_CORNERS),$(COUNT_OUT)/summary_$(corner).txt) > $(COUNT_OUT)/summary.txt
+	awk '{ if ($$1 in seen) { print "count: " $$1 " differs between the corners"; bad = 1 } seen[$$1] = 1 } \
+	  END { exit bad }' $(COUNT_OUT)/summary.txt
+	cat $(COUNT_OUT)/summary.txt
+
+# Bad inputs, each of which must fail the count for its own reason
+COUNT_FAULT_DIR      ?= build/count/faults
+COUNT_TREELESS_STAGE ?= $(FLOW_DIR)/8_detail_place.odb
+COUNT_FAULT_CASES     = no_tree spef power_missing power_cut power_empty
+
+count-faults: scripts/count_layout.tcl
+	@test -n "$(COUNT_SPEF_DIR)" -a -r "$(COUNT_POWER)" || \
+	  { echo "count-faults: give COUNT_SPEF_DIR and COUNT_POWER of a good sign-off run"; exit 1; }
+	mkdir -p $(COUNT_FAULT_DIR)/no_spef
+	head -c 4000 $(COUNT_POWER) > $(COUNT_FAULT_DIR)/power_cut.tsv
+	head -n 1 $(COUNT_POWER) > $(COUNT_FAULT_DIR)/power_empty.tsv
+	@status=0; \
+	for fault in $(COUNT_FAULT_CASES); do \
+	  stage=$(COUNT_STAGE); spef=$(COUNT_SPEF_DIR); power=$(COUNT_POWER); \
+	  case $$fault in \
+	    no_tree)       stage=$(COUNT_TREELESS_STAGE); spef=; power=; reason='no clock tree in' ;; \
+	    spef)          spef=$(COUNT_FAULT_DIR)/no_spef; reason='no single slow SPEF in' ;; \
+	    power_missing) power=$(COUNT_FAULT_DIR)/power_missing.tsv; reason='no power file at' ;; \
+	    power_cut)     power=$(COUNT_FAULT_DIR)/power_cut.tsv; reason='fields, wanted 6' ;; \
+	    power_empty)   power=$(COUNT_FAULT_DIR)/power_empty.tsv; reason='empty section Power' ;; \
+	  esac; \
+	  if $(MAKE) --no-print-directory count COUNT_CORNERS=slow COUNT_STAGE=$$stage COUNT_SPEF_DIR=$$spef \
+	       COUNT_POWER=$$power COUNT_OUT=$(COUNT_FAULT_DIR)/$$fault > $(COUNT_FAULT_DIR)/$$fault.log 2>&1; then \
+	    echo "count-faults: count passed with fault $$fault"; status=1; \
+	  elif grep -q "^count_layout: .*$$reason" $(COUNT_FAULT_DIR)/$$fault.log; then \
+	    echo "count-faults: count failed with fault $$fault"; \
+	    grep -m 1 "^count_layout: " $(COUNT_FAULT_DIR)/$$fault.log; \
+	  else \
+	    echo "count-faults: count failed with fault $$fault, but not on '$$reason'"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
