@@ -63,7 +63,7 @@ $(FLOW_DIR)/6_global_place.odb: $(FLOW_DIR)/5_pdn.odb flow/global_place.tcl $(CO
 $(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/6_global_place.odb flow/scan_stitch.tcl $(COMMON)
 $(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/7_stitch.odb flow/detail_place.tcl $(COMMON)
 $(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/8_detail_place.odb flow/clock_tree.tcl flow/sram_clock.tcl $(COMMON)
-$(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/9_cts.odb flow/global_route.tcl $(COMMON)
+$(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/9_cts.odb flow/global_route.tcl flow/size_down.tcl $(COMMON)
 $(FLOW_DIR)/11_detail_route.odb: $(FLOW_DIR)/10_global_route.odb flow/detail_route.tcl $(COMMON)
 ROUTED_SPEF = $(foreach corner,slow fast,$(FLOW_DIR)/11_detail_route_$(corner).spef)
 
@@ -229,6 +229,9 @@ CORR_SIGNOFF_RUN ?= build/signoff/$(DESIGN_NAME)
 CORR_STAGE       ?= $(FLOW_DIR)/12_eco.odb
 CORR_DIR         ?= build/correlation
 CORR_CORNERS      = slow:slow_1p08V_125C fast:fast_1p32V_m40C
+CORR_PARASITICS  ?= scaled
+CORR_SETUP_MARGIN ?= $(ECO_SETUP_MARGIN)
+CORR_HOLD_MARGIN  ?= $(ECO_HOLD_MARGIN)
 
 correlate: scripts/correlate_slack.tcl
 	mkdir -p $(CORR_DIR)
@@ -239,9 +242,11 @@ correlate: scripts/correlate_slack.tcl
 	    corner=$${entry%%:*}; \
 	    CORR_STAGE=$(CORR_STAGE) CORR_MODE=$$mode CORR_CORNER=$$corner \
 	      CORR_SIGNOFF=$(CORR_SIGNOFF_RUN)/timing/$$mode/$${entry#*:}/sta.tsv \
-	      CORR_SPEF=scaled:$$(echo $(EXTRACTION_CAP_SCALE) | tr ' ' '\n' | grep -A1 -x $$corner | tail -n 1) \
+	      CORR_SPEF=$$(if [ $(CORR_PARASITICS) = scaled ]; then echo '$(EXTRACTION_CAP_SCALE)' | \
+	        awk -v corner=$$corner '{ for (i = 1; i < NF; i += 2) if ($$i == corner) print "scaled:" $$(i + 1) }'; \
+	        else echo $(CORR_PARASITICS); fi) \
 	      CORR_OUT=$(CORR_DIR)/$${mode}_$$corner.tsv \
-	      CORR_SETUP_MARGIN=$(ECO_SETUP_MARGIN) CORR_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	      CORR_SETUP_MARGIN=$(CORR_SETUP_MARGIN) CORR_HOLD_MARGIN=$(CORR_HOLD_MARGIN) \
 	      $(REPORT_RUN) scripts/correlate_slack.tcl > $(CORR_DIR)/$${mode}_$$corner.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	  done; \

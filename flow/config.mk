@@ -170,7 +170,16 @@ export SRAM_CLOCK_BUFFER_DELAY   = 0.12
 # ----------------------------------------------------------------------------
 
 export SETUP_SLACK_MARGIN  = 0.0
-export HOLD_SLACK_MARGIN   = 0.1
+
+# On the 200 worst hold endpoints of each mode and corner, placement
+# estimates read at most 39 ps and global-route estimates at most 65 ps more
+# hold slack than sign-off (run r14)
+export HOLD_SLACK_MARGIN   = 0.07
+
+# Global-route estimates read up to 0.66 ns more setup slack than sign-off,
+# on long nets of the current store's line multiplexers (run r14), so cells
+# are sized down only on paths with more slack than that
+export RECOVER_SETUP_MARGIN = 0.7
 
 # The ECO times the routed design on its own extraction, scaled for each
 # corner as sign-off scales it. Over the 200 worst endpoints of each check,

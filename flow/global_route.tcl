@@ -29,6 +29,10 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+source flow/size_down.tcl
+size_down_cells $::env(RECOVER_SETUP_MARGIN)
+repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental

@@ -59,6 +59,10 @@ source $::env(SET_RC_TCL)
 
 if {$spef eq "flow"} {
   extract_for_timing $::env(EXTRACTION_RULES)
+} elseif {$spef eq "placement"} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  estimate_from_extraction_rules $::env(EXTRACTION_RULES)
+  estimate_parasitics -placement
 } elseif {$spef eq "global_routing"} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   estimate_from_extraction_rules $::env(EXTRACTION_RULES)
