@@ -141,6 +141,21 @@ export SUPPLY_PIN_LAYER  = TopMetal1
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
 # ----------------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------------
+
+# Each synchronized reset fans out from its test bypass mux through a tree
+# of its own, with Liberty's fanout limit at every level
+export RESET_SYNC_INSTANCES = u_core_reset_sync u_apb_reset_sync
+export RESET_TREE_FANOUT    = 8
+
+# Each buffer is the weakest of the list whose input capacitance, times the
+# gain, covers its pins and a star of wire at the platform's 0.173 fF/um
+export RESET_TREE_BUFFERS   = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export RESET_TREE_GAIN      = 20
+export RESET_TREE_WIRE_CAP  = 0.173
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 

@@ -11,6 +11,9 @@ check_constraints
 set_opt_config -keep_port_buffers 1
 buffer_ports
 
+# Reset trees
+source flow/reset_tree.tcl
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
