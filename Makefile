@@ -62,7 +62,8 @@ $(FLOW_DIR)/5_pdn.odb: $(FLOW_DIR)/4_scan.odb flow/pdn_stage.tcl $(PDN_TCL) $(CO
 $(FLOW_DIR)/6_global_place.odb: $(FLOW_DIR)/5_pdn.odb flow/global_place.tcl $(COMMON)
 $(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/6_global_place.odb flow/scan_stitch.tcl $(COMMON)
 $(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/7_stitch.odb flow/detail_place.tcl flow/reset_tree.tcl $(COMMON)
-$(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/8_detail_place.odb flow/clock_tree.tcl flow/sram_clock.tcl $(COMMON)
+$(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/8_detail_place.odb flow/clock_tree.tcl flow/sram_clock.tcl flow/scan_reorder.tcl \
+                        $(COMMON)
 $(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/9_cts.odb flow/global_route.tcl flow/size_down.tcl $(COMMON)
 $(FLOW_DIR)/11_detail_route.odb: $(FLOW_DIR)/10_global_route.odb flow/detail_route.tcl $(COMMON)
 ROUTED_SPEF = $(foreach corner,slow fast,$(FLOW_DIR)/11_detail_route_$(corner).spef)
@@ -272,8 +273,9 @@ CELL_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT_DIR)/sg13g2_sram/verilog/$(SRAM_MASTER).v \
               $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-# Scan shift through every chain of the stitched netlist
-SCAN_STAGE        ?= $(FLOW_DIR)/7_stitch.odb
+# Scan shift through every chain of the final netlist, whose chains the
+# clock tree stage reorders and repair fills with delay cells
+SCAN_STAGE        ?= $(FINAL_DIR)/tnr.odb
 SCAN_NETLIST      ?= $(SCAN_STAGE:.odb=.v)
 SCAN_DIR          ?= $(SIM_DIR)/scan
 SCAN_SEED         ?= 1

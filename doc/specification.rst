@@ -424,8 +424,13 @@ Register banks are gated by the ``clock_gate`` wrapper around
 ``sg13g2_slgcp_1``, whose test enable is ``scan_en``. Every flop is a scan
 flop. There are nine chains, eight on ``core_clk`` and one on ``apb_clk``, so
 that no chain mixes clocks. Flops are swapped after the floorplan and
-stitched by location after global placement. No chain ends on the first stage
-of a synchronizer. In mode ``shift`` the SRAMs are disabled by ``test_mode``.
+stitched by location after global placement. Once the clock tree is built the
+chains are stitched again by clock leaf. Neighbours in a chain share a leaf
+wherever the counts allow, and a chain passes from one leaf to the next where
+the capturing clock does not arrive later than the launching one and both
+leaves branch from the tree close together, so that shift hold is met by the
+order rather than by delay cells. No chain ends on the first stage of a
+synchronizer. In mode ``shift`` the SRAMs are disabled by ``test_mode``.
 
 12 Sizes and budgets
 ====================
@@ -504,7 +509,7 @@ Each was seen to fail on a bad input.
    ``check``          placed design against the floorplan and scan targets:
                       utilization, aspect ratio, SRAM keep-outs and orientation,
                       pin sides, routing layers, nine clock-pure chains
-   ``scan-sim``       shift of two patterns through all nine chains of the stitched
+   ``scan-sim``       shift of two patterns through all nine chains of the final
                       netlist, with a 0 held at every reset synchronizer stage
    ``reset-sim``      the reset runs of the testbench in the four-state simulator,
                       so that no control output is unknown after reset

@@ -58,6 +58,29 @@ def rewire(text, instance, pin, expression):
     raise trace_chains.TraceError(f"pin {pin} of {instance} not closed")
 
 
+def names_matching(netlist, pattern):
+    nets = set(netlist.parent)
+    for _, pins in netlist.instances.values():
+        nets.update(connected[0] for connected in pins.values()
+                    if len(connected) == 1 and connected[0] is not None)
+    return {netlist.find(net) for net in nets if fnmatch.fnmatchcase(net, pattern)}
+
+
+def clock_source(netlist, drivers, flop):
+    """The first cell behind a flop's clock pin that is not a clock tree repeater."""
+    net = trace_chains.single_net(netlist, flop, "CLK")
+    for _ in range(64):
+        sources = drivers.get(net, [])
+        if len(sources) != 1:
+            return None
+        source = sources[0][0]
+        cell = netlist.instances[source][0]
+        if cell.repeater_inversion() is None:
+            return source
+        net = trace_chains.single_net(netlist, source, next(iter(cell.inputs)))
+    return None
+
+
 def middle(chains, chain):
     flops = chains[chain][0]
     return flops[len(flops) // 2][0]
@@ -92,24 +115,37 @@ def main():
             changes = [f"{first}.SCD to {second_net}", f"{second}.SCD to {first_net}"]
 
         elif options.fault == "bypass":
+            # Repair buffers test_mode and the synchronizer outputs, so both
+            # are followed through repeaters to the select
+            loads = trace_chains.connectivity(netlist)[1]
+            _, mode_nets = trace_chains.reach(netlist, loads, netlist.find("test_mode"), 0)
+            mode_parity = dict(mode_nets)
+            sync_nets = set()
+            for net in names_matching(netlist, "*core_reset_sync*"):
+                sync_nets.update(reached for reached, _ in
+                                 trace_chains.reach(netlist, loads, net, 0)[1])
             selects = []
             for name, (cell, pins) in sorted(netlist.instances.items()):
-                nets = {pin: connected[0] for pin, connected in pins.items() if len(connected) == 1}
-                if "test_mode" in nets.values() and any(
-                        net and fnmatch.fnmatchcase(net, "*core_reset_sync*") for net in nets.values()):
-                    selects += [(name, pin) for pin, net in nets.items() if net == "test_mode"]
+                if cell.repeater_inversion() is not None:
+                    continue
+                nets = {pin: netlist.find(connected[0]) for pin, connected in pins.items()
+                        if len(connected) == 1 and connected[0] is not None}
+                if any(net in sync_nets for net in nets.values()):
+                    selects += [(name, pin, mode_parity[net]) for pin, net in nets.items()
+                                if net in mode_parity and pin in cell.inputs]
             if len(selects) != 1:
                 raise trace_chains.TraceError(f"{len(selects)} core reset bypass selects found")
-            name, pin = selects[0]
-            text, old = rewire(text, name, pin, "1'b0")
-            changes = [f"{name}.{pin} from {old} to 1'b0"]
+            name, pin, inverted = selects[0]
+            value = "1'b1" if inverted else "1'b0"
+            text, old = rewire(text, name, pin, value)
+            changes = [f"{name}.{pin} from {old} to {value}"]
 
         elif options.fault == "gate":
             gate = None
             for flop, _ in chains[4][0][len(chains[4][0]) // 2:]:
-                sources = drivers.get(trace_chains.single_net(netlist, flop, "CLK"), [])
-                if sources and "GATE" in netlist.instances[sources[0][0]][0].inputs:
-                    gate = sources[0][0]
+                source = clock_source(netlist, drivers, flop)
+                if source is not None and "GATE" in netlist.instances[source][0].inputs:
+                    gate = source
                     break
             if gate is None:
                 raise trace_chains.TraceError("no clock gate drives the second half of chain 4")
