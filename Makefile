@@ -186,9 +186,18 @@ $(foreach stage,$(STAGE_PARASITICS),$(eval $(call stage_report_rule,$(word 1,$(s
 
 SIGNOFF_ARGS ?=
 
-# Everything from the sources, then the whole sign-off
+SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
+
+# Everything from the sources, then the whole sign-off, and on its results
+# the correlation of the ECO's slack, the layout count and their faults.
+# All run even when one fails.
 signoff: final views
-	signoff run signoff/tnr.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	status=0; \
+	signoff run signoff/tnr.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) correlate correlate-faults CORR_SIGNOFF_RUN=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) count count-faults COUNT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	  COUNT_POWER=$(SIGNOFF_OUT)/power/instances.tsv || status=1; \
+	exit $$status
 
 # The routed stage and the ECO in mode shift too, for the ECO's before and after
 ECO_REPORTS = $(foreach stage,11_detail_route 12_eco,$(FLOW_DIR)/reports/$(stage)/shift/summary_slow.txt)
@@ -221,7 +230,7 @@ run:
 # Correlation with sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: correlate
+.PHONY: correlate correlate-faults
 
 # The ECO's view of the routed design against a sign-off run of the final
 # layout, on each check's worst endpoints in each mode and corner. Fails
@@ -255,6 +264,16 @@ correlate: scripts/correlate_slack.tcl
 	done; \
 	grep -h -e '^correlation:' -e 'more slack than sign-off' -e '^Error' $(CORR_DIR)/*.log | tee $(CORR_DIR)/summary.txt; \
 	exit $$status
+
+# The same with margins that no slack difference can meet, which must fail
+correlate-faults: scripts/correlate_slack.tcl
+	if $(MAKE) --no-print-directory correlate CORR_SETUP_MARGIN=-1 CORR_HOLD_MARGIN=-1 \
+	     CORR_DIR=$(CORR_DIR)/faults > $(CORR_DIR)_faults.log 2>&1; then \
+	  echo "correlate-faults: correlate passed with margins of -1 ns"; exit 1; \
+	fi; \
+	grep -q 'over its margin of -1.000 ns' $(CORR_DIR)/faults/*.log || \
+	  { echo "correlate-faults: correlate failed, but not on the margin"; exit 1; }; \
+	echo "correlate-faults: correlate failed with margins of -1 ns"
 
 # ----------------------------------------------------------------------------
 # Simulation checks

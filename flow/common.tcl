@@ -55,7 +55,7 @@ proc load_stage {name {corners slow}} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
-  source $::env(SET_RC_TCL)
+  read_wire_values
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
   # From the tree on, estimates follow the extraction rules. With the
@@ -126,6 +126,38 @@ proc read_corner_parasitics {prefix corners} {
       read_spef -corner $corner ${prefix}_$corner.spef
     } else {
       read_spef ${prefix}_$corner.spef
+    }
+  }
+}
+
+# Resistance of each cut layer in the technology LEF
+proc lef_cut_resistances {} {
+  set file [open $::env(TECH_LEF)]
+  regsub -all -line {#.*$} [read $file] {} text
+  close $file
+  set values {}
+  foreach {block name body} [regexp -all -inline {\nLAYER\s+(\S+)\s*\n(.*?)\nEND\s+\1\M} $text] {
+    if {[regexp {\mTYPE\s+CUT\s*;} $body] && [regexp {\mRESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
+      lappend values $name $ohms
+    }
+  }
+  if {[llength $values] == 0} {
+    error "no cut layer with a resistance in $::env(TECH_LEF)"
+  }
+  return $values
+}
+
+# The platform's wire values give each via a tenth of the technology LEF's
+# resistance, while sign-off extracts with the LEF's. Estimates and
+# extraction take the LEF's values here too.
+proc read_wire_values {} {
+  source $::env(SET_RC_TCL)
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} [lef_cut_resistances] {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    set stored [[$tech findLayer $layer] getResistance]
+    if {abs($stored - $ohms) > 1e-6 * $ohms} {
+      error "via $layer holds $stored ohms after set_layer_rc, not the LEF's $ohms"
     }
   }
 }

@@ -9,7 +9,7 @@ read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_NAME)
 read_constraints $::env(SDC_FILE)
 check_constraints
-source $::env(SET_RC_TCL)
+read_wire_values
 
 # Synthesis buffers are rebuilt by repair once cells have places
 remove_buffers

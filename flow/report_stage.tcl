@@ -27,7 +27,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::flow_dir/$stage.odb
 read_constraints [expr {$mode eq "func" ? $::env(FUNC_SDC_FILE) : "constraints/$::env(DESIGN_NAME)_$mode.sdc"}]
 set_propagated_clock [all_clocks]
-source $::env(SET_RC_TCL)
+read_wire_values
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,7 @@ source flow/common.tcl
 load_views
 read_db $::flow_dir/8_detail_place.odb
 read_constraints $::env(FUNC_SDC_FILE)
-source $::env(SET_RC_TCL)
+read_wire_values
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Slow corner with on-chip variation on cells and wires

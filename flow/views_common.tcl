@@ -18,7 +18,7 @@ proc load_corner {corner} {
     read_liberty $lib
   }
   read_db $::final_odb
-  source $::env(SET_RC_TCL)
+  read_wire_values
 }
 
 # Copies a raw view behind a header line in the format's comment. The

@@ -55,7 +55,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $stage
 read_constraints [expr {$mode eq "func" ? $::env(FUNC_SDC_FILE) : "constraints/$::env(DESIGN_NAME)_$mode.sdc"}]
 set_propagated_clock [all_clocks]
-source $::env(SET_RC_TCL)
+read_wire_values
 
 if {$spef eq "flow"} {
   extract_for_timing $::env(EXTRACTION_RULES)

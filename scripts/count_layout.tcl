@@ -518,7 +518,7 @@ if {$power_file ne ""} {
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
 
-source $::env(SET_RC_TCL)
+read_wire_values
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {$spef ne ""} {
   set stream [open $spef r]

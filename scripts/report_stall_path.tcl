@@ -19,7 +19,7 @@ read_views $::env([string toupper $corner]_LIB_FILES)
 read_def $def
 read_constraints $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(SET_RC_TCL)
+read_wire_values
 
 # The extraction reaches the timer only through a SPEF, scaled for the
 # corner as sign-off scales it
