@@ -186,23 +186,22 @@ export SRAM_CLOCK_BUFFER_DELAY   = 0.12
 
 export SETUP_SLACK_MARGIN  = 0.0
 
-# On the 200 worst hold endpoints of each mode and corner, placement
-# estimates read at most 39 ps and global-route estimates at most 65 ps more
-# hold slack than sign-off (run r14)
-export HOLD_SLACK_MARGIN   = 0.07
+# On the 200 worst hold endpoints of each mode and corner, global-route
+# estimates read at most 36 ps more hold slack than sign-off where hold is
+# under 0.2 ns, all at the fast corner (run r14)
+export HOLD_SLACK_MARGIN   = 0.04
 
-# Global-route estimates read up to 0.66 ns more setup slack than sign-off,
+# Global-route estimates read up to 0.42 ns more setup slack than sign-off,
 # on long nets of the current store's line multiplexers (run r14), so cells
 # are sized down only on paths with more slack than that
-export RECOVER_SETUP_MARGIN = 0.7
+export RECOVER_SETUP_MARGIN = 0.45
 
 # The ECO times the routed design on its own extraction, scaled for each
-# corner as sign-off scales it. Over the 200 worst endpoints of each check,
-# mode and corner of release 1.0.1 (run r13), the ECO read at most 18 ps
-# more hold slack than sign-off and at most 57 ps more setup slack (shift
-# recovery from core_rst_n), so each margin covers that difference.
-export ECO_HOLD_MARGIN     = 0.02
-export ECO_SETUP_MARGIN    = 0.06
+# corner and with the LEF's via resistances, as sign-off extracts. Over the
+# 200 worst endpoints of each check, mode and corner (run r14), it read at
+# most 0.4 ps more hold slack than sign-off, and never more setup slack.
+export ECO_HOLD_MARGIN     = 0.01
+export ECO_SETUP_MARGIN    = 0.0
 
 # ----------------------------------------------------------------------------
 # Fill
