@@ -32,7 +32,11 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 source flow/size_down.tcl
 size_down_cells $::env(RECOVER_SETUP_MARGIN)
-repair_design
+
+# A smaller driver on a long crossing-bus wire came out 0.6 fF over its
+# limit at sign-off, whose slow corner scales the capacitance, so repair
+# keeps a share of each limit in hand
+repair_design -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
