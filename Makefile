@@ -401,7 +401,7 @@ $(FLOW_DIR)/images/8_detail_place.png: $(FLOW_DIR)/8_detail_place.odb flow/save_
 # Checks of the final files
 # ----------------------------------------------------------------------------
 
-.PHONY: check-xbus check-stall report-stall check-routed
+.PHONY: check-xbus check-stall report-stall check-routed report-clock
 
 CHECK_DIR        ?= build/checks
 CHECK_NETLIST    ?= $(FINAL_DIR)/tnr.v
@@ -439,6 +439,25 @@ report-stall: scripts/report_stall_path.tcl scripts/netlist_walk.tcl
 	  tail -n 12 $(CHECK_DIR)/stall_path_$$corner.log; \
 	done; \
 	cat $(foreach corner,$(STALL_CORNERS),$(CHECK_DIR)/stall_path_$(corner).txt) > $(CHECK_DIR)/stall_path.txt || status=1; \
+	exit $$status
+
+# Levels, insertion, reference arrival, port registers, SRAM leads and the
+# four SRAM paths of the ECO's layout, with a sign-off run's SPEF files, one
+# corner a session
+CLOCK_SIGNOFF_RUN ?= build/signoff/$(DESIGN_NAME)
+
+report-clock: scripts/report_clock_tree.tcl
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	for entry in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  corner=$${entry%%:*}; \
+	  REPORT_STAGE=12_eco REPORT_CORNER=$$corner REPORT_PARASITICS=spef \
+	    REPORT_SPEF=$(CLOCK_SIGNOFF_RUN)/parasitics/$${entry#*:}.spef \
+	    REPORT_OUT=$(CHECK_DIR)/clock_tree_$$corner.txt \
+	    $(REPORT_RUN) scripts/report_clock_tree.tcl > $(CHECK_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
+	done; \
+	grep -h -e '^levels' -e '^insertion' -e '^reference' -e '^port' -e '^smallest' -e '^Error' \
+	  $(CHECK_DIR)/clock_tree_*.log; \
 	exit $$status
 
 check-routed: scripts/check_floorplan.tcl

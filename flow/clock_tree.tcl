@@ -49,10 +49,35 @@ estimate_parasitics -placement
 # SRAM clock taps
 # ----------------------------------------------------------------------------
 
-# Tap candidates are the outputs of tree cells that rise with the clock
+# A tree cell whose way up to the clock pin passes only buffers and
+# inverters; below a clock gate a tap would be stopped with the gate
+proc ungated {inst} {
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [expr {[llength [[$input getNet] getBTerms]] > 0}]
+    }
+    if {![regexp {_(buf|inv)_[0-9]+$} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+}
+
+# Tap candidates are the outputs of ungated tree cells that rise with the
+# clock
 set taps {}
 foreach inst [$block getInsts] {
-  if {![string match $::env(CTS_CELL_PREFIX)* [$inst getName]]} {
+  if {![string match $::env(CTS_CELL_PREFIX)* [$inst getName]] || ![ungated $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -133,31 +158,83 @@ foreach inst $srams {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The wire from tap to buffer adds a delay that the aim cannot foresee, so
-# each buffer is moved once to a tap that makes up the lead still missing
-set corrected {}
-foreach entry $lead_table {
-  lassign $entry inst registers net arrival pin_x pin_y
+# The SRAM inputs' hold binds at the fast corner, where the tree is
+# shortest. Each buffer is moved to a tap that gives its SRAM the lead over
+# the earliest register of its inputs at that corner, the slow corner's
+# arrivals being scaled by the tree's ratio of slow to fast delay.
+proc fast_lead {inst} {
   set sram_pin [get_pins "[$inst getName]/[lindex $::env(SRAM_CLOCK_PINS) 0]"]
-  set lead [expr {[mean_arrival $registers slow] - [rise_arrival $sram_pin slow]}]
-  set missing [expr {$::env(SRAM_CLOCK_LEAD) - $lead}]
-  if {abs($missing) > $::env(SRAM_CLOCK_LEAD_TOLERANCE)} {
-    lassign [choose_tap [expr {$arrival - $missing}] $pin_x $pin_y] new_net new_arrival
-    set buffer_input ""
-    foreach iterm [[[$inst findITerm [lindex $::env(SRAM_CLOCK_PINS) 0]] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set buffer_input [[$iterm getInst] findITerm A]
+  set earliest [earliest_arrival [sram_input_registers $inst] fast]
+  return [list [expr {$earliest - [rise_arrival $sram_pin fast]}] \
+               [expr {[rise_arrival $sram_pin slow] / [rise_arrival $sram_pin fast]}]]
+}
+
+for {set pass 1} {$pass <= $::env(SRAM_CLOCK_LEAD_PASSES)} {incr pass} {
+  set corrected {}
+  set moved 0
+  foreach entry $lead_table {
+    lassign $entry inst registers net arrival pin_x pin_y
+    lassign [fast_lead $inst] lead ratio
+    set missing [expr {$::env(SRAM_CLOCK_LEAD_FAST) - $lead}]
+    if {abs($missing) > $::env(SRAM_CLOCK_LEAD_TOLERANCE)} {
+      lassign [choose_tap [expr {$arrival - $missing * $ratio}] $pin_x $pin_y] new_net new_arrival
+      if {$new_net ne $net} {
+        set buffer_input ""
+        foreach iterm [[[$inst findITerm [lindex $::env(SRAM_CLOCK_PINS) 0]] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set buffer_input [[$iterm getInst] findITerm A]
+          }
+        }
+        $buffer_input disconnect
+        $buffer_input connect $new_net
+        puts [format "%s: lead %.3f ns fast, tap %s moved to %s" [$inst getName] $lead \
+          [$net getName] [$new_net getName]]
+        set net $new_net
+        set arrival $new_arrival
+        incr moved
       }
     }
-    $buffer_input disconnect
-    $buffer_input connect $new_net
-    puts [format "%s: lead %.3f ns, tap %s moved to %s" [$inst getName] $lead \
-      [$net getName] [$new_net getName]]
-    set net $new_net
+    lappend corrected [list $inst $registers $net $arrival $pin_x $pin_y]
   }
-  lappend corrected [list $inst $registers [$net getName]]
+  set lead_table $corrected
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  if {$moved == 0} {
+    break
+  }
 }
-set lead_table $corrected
+set lead_table [lmap entry $lead_table {lrange $entry 0 2}]
+foreach entry $lead_table {
+  lassign $entry inst
+  puts [format "%s: lead %.3f ns fast over its earliest input register" [$inst getName] [lindex [fast_lead $inst] 0]]
+}
+
+# ----------------------------------------------------------------------------
+# Root delay
+# ----------------------------------------------------------------------------
+
+# The chip's tree is balanced to the block's reference arrival, and the port
+# budgets and reset bounds count from it, so buffers between the clock pin
+# and the root bring the mean register arrival up to release 1.0.1's
+set registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne $::env(SRAM_MASTER)} {
+    lappend registers $pin
+  }
+}
+set root_net [[[$block findBTerm core_clk] getNet] getName]
+set added 0
+set mean [mean_arrival $registers slow]
+while {$mean < $::env(CTS_ARRIVAL_AIM) - $::env(CTS_ROOT_DELAY_STEP) / 2.0 &&
+       $added < $::env(CTS_ROOT_DELAY_MAX)} {
+  insert_buffer -buffer_cell $::env(CTS_ROOT_DELAY_BUFFER) -net [get_nets $root_net] \
+    -buffer_name clock_root_delay -net_name clock_root_delay
+  incr added
+  estimate_parasitics -placement
+  set mean [mean_arrival $registers slow]
+}
+puts [format "root delay: %d buffers, mean register arrival %.3f ns slow against an aim of %.3f" \
+  $added $mean $::env(CTS_ARRIVAL_AIM)]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

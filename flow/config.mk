@@ -176,7 +176,23 @@ export CTS_CELL_PREFIX     = clkbuf_
 # and takes part of the SRAM input hold off the delay cells
 export SRAM_CLOCK_PINS           = A_CLK B_CLK
 export SRAM_CLOCK_LEAD           = 0.5
-export SRAM_CLOCK_LEAD_TOLERANCE = 0.05
+export SRAM_CLOCK_LEAD_TOLERANCE = 0.04
+
+# At the fast corner each SRAM leads the earliest register of its inputs
+# by the macro's hold (0.40 ns), the hold uncertainty (0.05), the 5% derate
+# (0.04) and the ECO's hold margin (0.01), less a register's clock-to-output
+# (about 0.2 ns), which makes 0.30 ns, and 0.06 ns more because placement
+# estimates read up to 36 ps more hold slack than sign-off
+export SRAM_CLOCK_LEAD_FAST      = 0.36
+export SRAM_CLOCK_LEAD_PASSES    = 3
+
+# Mean register arrival of release 1.0.1 at the tree stage (slow corner,
+# placement estimates), which the root delay brings the tree up to. One
+# buf_2 adds about 0.08 ns.
+export CTS_ARRIVAL_AIM           = 1.69
+export CTS_ROOT_DELAY_BUFFER     = sg13g2_buf_2
+export CTS_ROOT_DELAY_STEP       = 0.08
+export CTS_ROOT_DELAY_MAX        = 8
 export SRAM_CLOCK_BUFFER         = sg13g2_buf_4
 export SRAM_CLOCK_BUFFER_DELAY   = 0.12
 
@@ -185,6 +201,11 @@ export SRAM_CLOCK_BUFFER_DELAY   = 0.12
 # ----------------------------------------------------------------------------
 
 export SETUP_SLACK_MARGIN  = 0.0
+
+# Share (percent) of each capacitance limit that repair_design holds back
+# after the size-down, where a smaller driver on a crossing-bus wire came
+# out 0.6 fF over 300 fF at sign-off's slow corner
+export CAP_MARGIN          = 25
 
 # On the 200 worst hold endpoints of each mode and corner, global-route
 # estimates read at most 36 ps more hold slack than sign-off where hold is

@@ -59,6 +59,40 @@ proc sram_registers {inst} {
   return $clock_pins
 }
 
+# Register clock pins that feed the SRAM's inputs
+proc sram_input_registers {inst} {
+  set name [$inst getName]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm isSpecial] || ![$iterm isInputSignal]} {
+      continue
+    }
+    set mterm [[$iterm getMTerm] getName]
+    if {[lsearch $::env(SRAM_CLOCK_PINS) $mterm] < 0} {
+      lappend inputs [get_pins "$name/$mterm"]
+    }
+  }
+  set registers {}
+  foreach pin [get_fanin -to $inputs -startpoints_only] {
+    if {[get_name $pin] eq "CLK" &&
+        [get_property [get_cells -of_objects $pin] ref_name] ne $::env(SRAM_MASTER)} {
+      lappend registers $pin
+    }
+  }
+  return $registers
+}
+
+proc earliest_arrival {pins {corner ""}} {
+  set earliest ""
+  foreach pin $pins {
+    set arrival [rise_arrival $pin $corner]
+    if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+      set earliest $arrival
+    }
+  }
+  return $earliest
+}
+
 proc mean_arrival {pins {corner ""}} {
   set sum 0.0
   set count 0
