@@ -191,3 +191,73 @@ is fixed in the specification and the design.
      - The shadow data has no reset. The overlap clears one valid flag, and a
        reload while it is clear delivers the defaults.
      - ``resets`` (both resets together at the minimum length)
+
+4 Release 1.1 review
+====================
+
+The plan of release 1.1 (power and area recovery at the frozen outline) was
+read against the requirements and the records of release 1.0.1. Its five
+findings are numbered 15 to 19 in that review and 20 to 24 here. Each is
+covered by a run of the release 1.1 layout.
+
+.. list-table:: Release 1.1 review
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - A shorter tree would move the chip's port budgets unseen. The chip's
+       tree is balanced to the block's reference arrival, and the block's
+       constraints count each budget from its own mean, so a block report
+       reads the same whatever the tree is, while on the chip a tree shorter
+       by d takes d from every input and from the hold of every output. The
+       reset bounds count from the same reference.
+     - serious
+     - Buffers between the clock pin and the root keep the mean register
+       arrival at release 1.0.1's, and the reference arrival stays within
+       0.1 ns of it at both corners.
+     - ``make count``: reference arrival against the release 1.0.1 count
+       (r13) at both corners; ``make check-model``
+   * - 21
+     - The SRAM lead was to be set on a tree that a later step replaces, and
+       the column's data registers are port registers, so the lead cannot
+       come from delaying them.
+     - serious
+     - The SRAM taps are chosen in the tree stage on the tree just built,
+       aimed and corrected at the fast corner.
+     - ``make report-clock``: SRAM input setup, read address, write data and
+       read data paths at both corners on the final layout
+   * - 22
+     - The lead was measured against the mean of an SRAM's registers, so one
+       register could clock 0.124 ns after its SRAM where the mean lead was
+       0.5 ns, and its path carried a delay cell.
+     - serious
+     - The lead is aimed at the earliest register of each SRAM's inputs at
+       the fast corner, with the macro's hold, the uncertainty, the derate
+       and the ECO's margin, less the clock-to-output.
+     - ``make count``: smallest lead over all SRAM input registers at the
+       fast corner, and the hold cells on SRAM inputs before (r13) and after
+   * - 23
+     - Sizing down after detailed routing would undo the correlated hold
+       margin, since the ECO reroutes every net whose pin changed cell and
+       hold moved by up to 40 ps between estimate and extraction.
+     - serious
+     - Cells are sized down after the global-route repair, above the margin
+       that the global-route correlation sets. The ECO's own setup repair is
+       followed by extraction, hold repair and the correlation measurement.
+     - ``make correlate`` on the final layout after ``make signoff``, and
+       fast-corner hold in the release run
+   * - 24
+     - The chains were to be ordered by clock leaf before the leaves exist,
+       since hold repair runs straight after the tree, so shift-path delay
+       cells went in before any reorder.
+     - minor
+     - The stitch after global placement stays for the placed design's
+       checks. Each chain is ordered again by clock leaf after the tree and
+       before hold repair.
+     - ``scan-sim`` on the final netlist, the sign-off run's placed-design
+       check in CI, and the hold cells on scan data paths in ``make count``

@@ -327,6 +327,14 @@ the sequencer starts no block until it has landed. The four-phase handshake
 returns to idle when either side is reset alone. The crossing-bus stages
 have no reset and follow their input in every cycle.
 
+Each synchronized reset reaches its registers through a buffer tree of its
+own behind the test bypass, built like a clock tree. The loads (647 core and
+220 APB reset pins; the other reset pins are tied) are split in halves across
+the longer side until each group holds at most eight, with a buffer at the
+middle of each group, and a root buffer stands beside the bypass. Every core
+register is four buffers from the bypass and every APB register three, and
+later repair keeps the trees as built.
+
 9 Floorplan
 ===========
 
@@ -412,13 +420,23 @@ fed at the TopMetal1 pins.
 11 Clock tree, clock gating and scan
 ====================================
 
-Both clock pins are on the south edge. The 16 SRAM clock pins hang on the
-core register tree, and they lead their registers by about 0.5 ns at the slow
-corner. The SRAM read path has about a nanosecond of slack at the slow corner,
-while the SRAM inputs need 0.85 to 1.05 ns of hold there (0.35 to 0.40 ns at
-the fast corner), far more than a flop's clock-to-output, so the lead helps
-both. Delay cells at the SRAM inputs fix the remaining hold in the pin
-channels. The IHP fanout limit of 8 applies to the tree too.
+Both clock pins are on the south edge. The IHP fanout limit of 8 applies to
+the tree too. The 16 SRAM clock pins are taken off the tree while it is built
+and hang on a tap of the register tree afterwards, through one buffer each in
+the pin channel. The SRAM inputs need 0.85 to 1.05 ns of hold at the slow
+corner and 0.35 to 0.40 ns at the fast one, far more than a flop's
+clock-to-output, and the SRAM read path has about a nanosecond of slack at the
+slow corner, so a lead helps both. The hold binds at the fast corner, where
+the tree is shortest, so each SRAM's tap is chosen there: the SRAM clock leads
+the earliest register of its inputs by 0.36 ns, which covers the macro's
+hold, the hold uncertainty, the 5% derate and the ECO's margin less a
+register's clock-to-output (0.30 ns), and the estimates' error. The taps are
+levels of the tree, so the lead comes out at 0.30 to 0.40 ns.
+
+The chip's tree is balanced to the block's reference arrival, and the port
+budgets and reset bounds count from it. Buffers between the clock pin and
+the root of the ``core_clk`` tree bring the mean register arrival to that of
+release 1.0.1 (1.69 ns at the slow corner on placement estimates).
 
 Register banks are gated by the ``clock_gate`` wrapper around
 ``sg13g2_slgcp_1``, whose test enable is ``scan_en``. Every flop is a scan
@@ -521,7 +539,19 @@ Each was seen to fail on a bad input.
                       place of each hold copy in the placed and final layouts
    ``report-stall``   worst slack and transition of the stall path at the slow
                       and fast corners, with extracted parasitics
+   ``count``          hold cells, clock tree cells and levels, insertion delay,
+                      reference arrival, port register skew, SRAM clock lead,
+                      cell area and power by group, on a placed or final layout;
+                      ``count-faults`` plants a database without a tree and
+                      missing, cut and empty inputs
+   ``correlate``      the ECO's slack against a sign-off run's on the 200 worst
+                      endpoints of each check, mode and corner, which fails where
+                      the difference exceeds the ECO's margin;
+                      ``correlate-faults`` runs it with margins of -1 ns
    ================== =============================================================
+
+``make signoff`` runs ``correlate``, ``count`` and both fault targets on the
+results of the sign-off run.
 
 For the hold copies, the core is split into regions at the inner edges of
 the two SRAM columns and at the south edge of their lowest SRAMs. Each copy
