@@ -34,8 +34,10 @@ proc port_antenna_areas {block} {
       set ports [llength [$net getBTerms]]
       set gate [expr {$gate / $ports}]
       set diff [expr {$diff / $ports}]
+    } else {
+      set ports 1
     }
-    dict set areas [$bterm getName] [list [string tolower [$bterm getIoType]] $gate $diff]
+    dict set areas [$bterm getName] [list [string tolower [$bterm getIoType]] $gate $diff $ports]
   }
   return $areas
 }
@@ -104,9 +106,20 @@ proc complete_lef_antenna {raw file block} {
   set added [dict create gate 0 diff 0]
   set in  [open $raw r]
   set out [open $file w]
+  set shared 0
   while {[gets $in line] >= 0} {
     if {[regexp {^  PIN (\S+)$} $line -> pin]} {
       set pending [expr {[dict exists $areas $pin]}]
+    } elseif {[info exists pin] && [dict exists $areas $pin] && [lindex [dict get $areas $pin] 3] > 1 &&
+              [regexp {^(\s+ANTENNA)(GATE|DIFF)(AREA) ([0-9.eE+-]+)(.*)$} $line -> head kind tail value rest]} {
+      # The abstract may give one port of a net with several ports the whole
+      # net's area. Each port takes its share, which keeps the chip's check
+      # on the safe side.
+      set share [lindex [dict get $areas $pin] [expr {$kind eq "GATE" ? 1 : 2}]]
+      if {![same_area $value $share]} {
+        set line [format "%s%s%s %.6f%s" $head $kind $tail $share $rest]
+        incr shared
+      }
     } elseif {[info exists pin] && $pending && $line eq "    PORT"} {
       lassign [dict get $areas $pin] direction gate diff
       lassign [dict get $pins $pin] lef_direction use lef_gate lef_diff
@@ -129,6 +142,6 @@ proc complete_lef_antenna {raw file block} {
   if {[llength $faults] > 0} {
     error "antenna areas of the abstract are wrong or missing:\n[join [lrange $faults 0 19] \n]"
   }
-  puts [format "lef antenna: %d signal pins, %d gate and %d diffusion areas added" \
-    [dict size $areas] [dict get $added gate] [dict get $added diff]]
+  puts [format "lef antenna: %d signal pins, %d gate and %d diffusion areas added, %d shared among ports" \
+    [dict size $areas] [dict get $added gate] [dict get $added diff] $shared]
 }
