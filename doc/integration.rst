@@ -65,7 +65,7 @@ the same 5% to the models.
 
 The model writer leaves out every exception that ends on registers. Its
 reset arcs are therefore plain setup and hold checks against the clock edge
-at the registers, and they read up to 3.5 ns more slack than the block has.
+at the registers, and they read up to 3.8 ns more slack than the block has.
 ``make views`` sets these arcs from flat timing of the routed design, at
 each corner in its own session, from the same database and SPEF as the
 model. For every reset pin and every clock that the pin reaches, the setup
@@ -85,9 +85,9 @@ slacks that the model check (below) reads at the reset pins.
                                move     slack, flat and   move     slack, flat and
                                (ns)     model (ns)        (ns)     model (ns)
    ============== ============ ======== ================= ======== =================
-   ``core_rst_n`` ``core_clk`` +3.526   1.964 and 1.964   +1.499   3.275 and 3.275
-   ``core_rst_n`` ``apb_clk``  +2.302   1.751 and 1.751   +0.990   3.187 and 3.187
-   ``apb_rst_n``  ``apb_clk``  +0.892   9.628 and 9.628   +0.392   10.427 and 10.426
+   ``core_rst_n`` ``core_clk`` +3.763   1.743 and 1.742   +1.602   3.183 and 3.182
+   ``core_rst_n`` ``apb_clk``  +2.477   1.643 and 1.642   +1.066   3.146 and 3.145
+   ``apb_rst_n``  ``apb_clk``  +0.966   9.560 and 9.560   +0.431   10.416 and 10.415
    ============== ============ ======== ================= ======== =================
 
 The moved arcs hold the reference arrival of the port budgets as well,
@@ -112,8 +112,8 @@ current views are given below.
    Corner  Groups    Largest setup      Largest hold
            compared  difference (ps)    difference (ps)
    ======= ========= ================== ==================
-   slow    18        4                  3
-   fast    18        3                  3
+   slow    18        6                  5
+   fast    18        4                  4
    ======= ========= ================== ==================
 
 2 Pins
@@ -208,15 +208,27 @@ model check, with the 5% derates, early and late).
    Clock        func    shift   Insertion, slow   Insertion, fast   Reference, slow   Reference, fast
                 (ns)    (ns)    (ns)              (ns)              (ns)              (ns)
    ============ ======= ======= ================= ================= ================= =================
-   ``core_clk`` 7.042   20      1.041 to 2.225    0.455 to 0.946    1.625 to 1.911    0.688 to 0.819
-   ``apb_clk``  20      20      0.425 to 0.468    0.202 to 0.225    0.419 to 0.498    0.183 to 0.220
+   ``core_clk`` 7.042   20      0.819 to 2.212    0.391 to 0.954    1.721 to 2.052    0.729 to 0.875
+   ``apb_clk``  20      20      0.455 to 0.501    0.219 to 0.248    0.456 to 0.541    0.198 to 0.240
    ============ ======= ======= ================= ================= ================= =================
 
 The chip's tree is balanced to the reference arrival, so that the port
 budgets of section 6 hold as written. The insertion delay rises with the
 input transition at the clock pin, by 0.2 to 0.3 ns at the slow corner for
 a transition of 1.263 ns. The 16 SRAM clock pins hang on the ``core_clk``
-tree and lead their registers.
+tree and lead the earliest register of their inputs by 0.30 to 0.40 ns at
+the fast corner, and they are the earliest sinks of the tree.
+
+From release 1.1 on, the views are written with the parasitics that
+sign-off uses: one extraction with the technology LEF's via resistances,
+its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
+The reference arrivals above are therefore later than those stated for
+release 1.0.1 (1.625 to 1.911 ns slow, 0.688 to 0.819 ns fast), which came
+from one unscaled extraction with the platform's lower via resistances.
+Measured the same way on both layouts, with sign-off's own parasitics, the
+reference arrival of release 1.1 lies within 0.05 ns of release 1.0.1's at
+both corners (run records r13 and r16). A chip tree balanced to release
+1.0.1's views should be balanced again to these.
 
 5 Resets
 ========
