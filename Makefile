@@ -522,7 +522,8 @@ count-faults: scripts/count_layout.tcl
 	@test -n "$(COUNT_SPEF_DIR)" -a -r "$(COUNT_POWER)" || \
 	  { echo "count-faults: give COUNT_SPEF_DIR and COUNT_POWER of a good sign-off run"; exit 1; }
 	mkdir -p $(COUNT_FAULT_DIR)/no_spef
-	head -c 4000 $(COUNT_POWER) > $(COUNT_FAULT_DIR)/power_cut.tsv
+	head -n 40 $(COUNT_POWER) > $(COUNT_FAULT_DIR)/power_cut.tsv
+	sed -n 41p $(COUNT_POWER) | cut -f 1-5 >> $(COUNT_FAULT_DIR)/power_cut.tsv
 	head -n 1 $(COUNT_POWER) > $(COUNT_FAULT_DIR)/power_empty.tsv
 	@status=0; \
 	for fault in $(COUNT_FAULT_CASES); do \
