@@ -31,6 +31,11 @@ tree. Cells count standard cells and SRAMs.
    r10    14334e2, flow of 742669a                10 checks       +0.210   0        +0.132   none       1 open n/a         n/a
    r11    14334e2, flow of d054d4a                sign-off OPEN   +0.466   0        +0.132   none       1 open 823,825     43,145
    r12    14334e2, release 1.0.1 at a7fcc5b       release run     +0.466   0        +0.132   none       1 open 823,825     43,145
+   r13    14334e2, flow of 5d32f5e (1.0.1)        5 checks        +0.466   0        +0.132   none       n/a    823,825     43,145
+   r14    14334e2, flows of ecab40e to 4de31be    3 to 4 checks   +0.562   0        +0.060   none       n/a    802,486     41,204
+   r15    14334e2, flow of 2b8bbae                4 checks        +0.426   0        +0.068   none       n/a    802,186     41,181
+   r16    14334e2, flow of be87003                sign-off OPEN   +0.426   0        +0.068   none       1 open 802,186     41,181
+   r17    14334e2, release 1.1 at 198446d         release run     +0.426   0        +0.068   none       1 open 802,186     41,181
    ====== ======================================= =============== ======== ======== ======== ========== ====== =========== ========
 
 In r04 the hold figure is at the fast corner, and the overflow column counts
@@ -46,9 +51,12 @@ figures come from sign-off's slack check, run with nine other checks.
 Records: ``r01_first_synthesis.rst`` (r01 and r02), ``r03_first_placement.rst``,
 ``r04_first_route.rst``, ``r05_first_signoff.rst``, ``r06_signoff_pass.rst``,
 ``r08_eco_hold.rst``, ``r09_release.rst``, ``r10_hold_copies.rst`` and
-``r12_release.rst`` (r11 and r12). The figures in ``signoff.csv`` were
-written by the sign-off command's ``--record`` in r11, on the layout of
-d054d4a, and compared in r12.
+``r12_release.rst`` (r11 and r12), ``r13_baseline.rst``,
+``r14_correlation.rst`` (its seven steps), ``r15_clock_tree.rst`` and
+``r17_release.rst`` (r16 and r17). The figures in ``signoff.csv`` were
+written by the sign-off command's ``--record`` in r16, on the layout of
+be87003, and compared in r17. From r13 on the figures come from sign-off
+runs of the named checks, and r14's are those of its last step.
 
 2 Releases
 ==========
@@ -66,4 +74,8 @@ commit alone.
    1.0.1   a7fcc5b  r12       SIGNOFF FAIL with ``--release``: 31 checks passed,
                               faults 5 of 5, and TM2.c is open (r11 without
                               ``--release``: SIGNOFF OPEN)
+   1.1     198446d  r17       SIGNOFF FAIL with ``--release``: 30 checks passed
+                              (lock not applicable in the clone), faults 5 of 5,
+                              and TM2.c is open (r16 without ``--release``:
+                              SIGNOFF OPEN, lock passed)
    ======= ======== ========= ====================================================
