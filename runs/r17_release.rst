@@ -84,6 +84,28 @@ corner and gives the read data path 0.07 ns, which binds there. At the slow
 corner the SRAM clocks now lead their earliest input registers by 0.63 to
 0.94 ns.
 
+The reset trees put every core reset sink 4 buffers and every APB reset
+sink 3 buffers behind the test bypass (the flow's log of r17). Sign-off's
+worst recovery and removal slacks of the two runs are below. Mode ``shift``
+has no removal check, because the constraints waive hold at the reset pins
+and the bypass passes the pins in test mode.
+
+.. table:: Recovery and removal, worst slack (ns)
+
+   ============ ========= ============= =============
+   Mode         Corner    Release 1.0.1 Release 1.1
+   ============ ========= ============= =============
+   ``func``     slow      +1.819/+0.690 +1.840/+0.627
+   ``func``     fast      +3.257/+0.237 +3.236/+0.219
+   ``shift``    slow      +0.466/none   +0.526/none
+   ``shift``    fast      +2.648/none   +2.595/none
+   ============ ========= ============= =============
+
+Each entry is recovery/removal. In mode ``func`` the worst recovery is the
+shadow reset synchronizer's second stage, which the trees do not drive, and
+the worst removal is the shadow's valid flag. In mode ``shift`` it is the
+core reset through the bypass and the tree (``u_blend.tag[38]``).
+
 Stall path (``make report-stall`` in r16's tree on the same layout): setup
 +0.329 ns slow and +2.699 ns fast, hold +0.937 ns slow and +0.283 ns fast,
 worst transition 1.675 ns slow and 0.551 ns fast, all within Liberty's
