@@ -110,6 +110,7 @@ CI_DIR = build/ci
 ci:
 	status=0; \
 	$(MAKE) ci-function || status=1; \
+	$(MAKE) prove prove-faults || status=1; \
 	$(MAKE) ci-flow || status=1; \
 	$(MAKE) ci-equivalence || status=1; \
 	$(MAKE) ci-early || status=1; \
@@ -381,6 +382,12 @@ sim-faults: $(SCAN_STAGE)
 	  echo "sim-faults: reset-sim failed without the reset of head_flags, but not on '$(RESET_FAULT)'"; status=1; \
 	fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------------
+
+include tests/proofs/proofs.mk
 
 # ----------------------------------------------------------------------------
 # Pictures for the documents
