@@ -548,10 +548,43 @@ Each was seen to fail on a bad input.
                       endpoints of each check, mode and corner, which fails where
                       the difference exceeds the ECO's margin;
                       ``correlate-faults`` runs it with margins of -1 ns
+   ``prove``          the two properties below, proved on the RTL by the model
+                      checker; an undecided or bounded result fails
+   ``prove-faults``   each proof on a copy of the RTL with a patch that makes its
+                      case reachable, which must fail with a trace
    ================== =============================================================
 
 ``make signoff`` runs ``correlate``, ``count`` and both fault targets on the
 results of the sign-off run.
+
+Two cases of the output stall cannot occur, so no testbench run can reach
+them, and each is proved instead. The proofs take the RTL modules as they
+are, with every input at the boundary of the proved part left free except
+as listed in the table below.
+
+.. table:: Proofs
+
+   ====================== ============================================== ================================ ===============================
+   Case                   Property                                       Proved part and method           Faults that break it
+   ====================== ============================================== ================================ ===============================
+   second skid entry      the skid never holds two beats, its second     blend, skid and hold register;   a beat completed on two pairs
+                          entry never loads, and a beat is pushed only   property-directed reachability,  of a line; the hold requested
+                          into an empty skid                             complete                         only on a push
+   stall at the load      the hold is never set while a frame's first    sequencer, current store, both   the first block of a row
+   point                  pair sits in B1 or B2                          window writers and readers,      started without its window
+                                                                         blend, skid, hold registers and  columns
+                                                                         settings side; k-induction with
+                                                                         42 proved invariants
+   ====================== ============================================== ================================ ===============================
+
+Both proofs start from a reset, and the reset stays free afterwards. The
+load-point proof holds ``scan_en`` low, as mode ``func`` does, and takes the
+source rule of the interface specification (section 2) that a frame's
+first block is also the first block of a row. The data inputs of the cut
+units (SRAM read data, winners, fetched pairs, shadow settings) are free.
+The first proof also covers the skid overflow assertion of the RTL, and the
+second shows that the frame starts only after an empty blend slot, which
+is why a stall meets a pending load only at the end of the frame before.
 
 For the hold copies, the core is split into regions at the inner edges of
 the two SRAM columns and at the south edge of their lowest SRAMs. Each copy
