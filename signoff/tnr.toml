@@ -136,6 +136,46 @@ patch = "tests/faults/skid_hold_on_push.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/write_in_transfer_to_shadow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refused_commit_copies.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/commit_request_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/load_at_any_pair.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/k_from_late_request.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shadow_reset_by_apb.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cut_transfer_performed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_set_up_in_reset_empty.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/framing_lost_on_apb_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ctrl_zero_commits.patch"
+fails = "bench"
+
+[[fault]]
 name    = "hold_copy_moved"
 build   = "python3 tests/faults/move_hold_copy.py build/final/tnr.def"
 command = "make check-stall"
