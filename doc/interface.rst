@@ -252,7 +252,8 @@ frame (sideband bit 33) enters the blend. The settings therefore change
 between frames and never within one. A commit that completes before the first
 beat of a frame's first block is accepted takes effect with that frame. A
 commit that completes after the first output beat of a frame takes effect
-with the next frame. In between, either frame may be the first.
+with the next frame. A commit that completes between those two beats takes
+effect, whole, with that frame or with the next one.
 
 After a core reset alone the core reloads the most recently committed
 settings, and they take effect at once. No block is started until they have
@@ -369,9 +370,17 @@ resource.
                                                       whole
    APB reset during the reload after a core reset     the reload is requested again after the APB
                                                       reset, and no block starts until it has landed
-   APB reset during an APB transfer                   not performed, or performed at the fourth edge
-                                                      after the release if the master keeps the
-                                                      transfer in its access phase (section 6)
+   APB reset during an APB transfer                   not performed, or performed at the fourth
+                                                      ``apb_clk`` edge after the reset pin rises if the
+                                                      master keeps the transfer in its access phase
+                                                      (section 6)
+   APB transfer set up while the APB domain is in     held in its access phase, and completed and
+   reset                                              performed at the fourth ``apb_clk`` edge after
+                                                      the reset pin rises (section 6)
+   ``STATUS`` read after an APB reset                 a read that completes before the sixth
+                                                      ``apb_clk`` edge after the reset pin rises may
+                                                      return 0 for the framing bits and ``BUSY``, and
+                                                      later reads show the core's status (6.1)
    core reset while ``out_tvalid`` is high            ``out_tvalid`` falls without a transfer, and
                                                       the rest of that block is never sent
    different row tags at the resync                   every input that is behind discards up to its
