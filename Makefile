@@ -111,6 +111,7 @@ ci:
 	status=0; \
 	$(MAKE) ci-function || status=1; \
 	$(MAKE) prove prove-faults || status=1; \
+	$(MAKE) bench-phases || status=1; \
 	$(MAKE) ci-flow || status=1; \
 	$(MAKE) ci-equivalence || status=1; \
 	$(MAKE) ci-early || status=1; \
@@ -388,6 +389,55 @@ sim-faults: $(SCAN_STAGE)
 # ----------------------------------------------------------------------------
 
 include tests/proofs/proofs.mk
+
+# ----------------------------------------------------------------------------
+# Reset runs at other clock phases
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-phases
+
+# Both seeds of the resets run with apb_clk started at other fractions of its
+# period. The bench is compiled once with the options of the sign-off bench,
+# and each run must pass and print the counts of the meetings it aims at.
+VERILATOR     ?= verilator
+PHASE_DIR     ?= build/bench_phases
+PHASE_VALUES  ?= 0.08 0.71
+PHASE_SEEDS   ?= 5 8
+PHASE_BENCH    = $(PHASE_DIR)/obj/bench
+VERILATOR_OPTIONS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+                    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000
+
+# The main process of the bench becomes one very long C++ function, which
+# the compiler takes over ten minutes to optimize, so the bench is compiled
+# without optimization and each run takes a few seconds.
+$(PHASE_BENCH): $(RTL_SOURCES) $(BENCH_SOURCES)
+	rm -rf $(PHASE_DIR)/obj
+	mkdir -p $(PHASE_DIR)
+	$(VERILATOR) $(VERILATOR_OPTIONS) --cc --main --exe --Mdir $(PHASE_DIR)/obj --top-module tnr_tb -o bench \
+	  -Itb -Irtl $(CELL_MODELS) $(RTL_SOURCES) $(BENCH_SOURCES) > $(PHASE_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(PHASE_DIR)/build.log; exit 1; }
+	$(MAKE) -s -C $(PHASE_DIR)/obj -f Vtnr_tb.mk -j $(SIM_JOBS) OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
+	  > $(PHASE_DIR)/compile.log 2>&1 || { tail -n 20 $(PHASE_DIR)/compile.log; exit 1; }
+
+bench-phases: $(PHASE_BENCH)
+	@status=0; \
+	for phase in $(PHASE_VALUES); do \
+	  for seed in $(PHASE_SEEDS); do \
+	    log=$(PHASE_DIR)/resets_seed$${seed}_phase$${phase}.log; \
+	    $(PHASE_BENCH) +verilator+seed+1 +test=resets +seed=$$seed +apb_phase=$$phase > $$log 2>&1 || true; \
+	    echo "bench-phases: resets seed $$seed, apb_clk phase $$phase"; \
+	    grep '^MEETING ' $$log | sed 's/^/  /' || true; \
+	    if [ "$$(grep -v '^- ' $$log | grep -v '^$$' | tail -n 1)" != "BENCH PASS" ]; then \
+	      grep -m 5 '^ERROR' $$log; echo "  failed"; status=1; \
+	    elif ! grep -q '^MEETING ' $$log || grep -q '^MEETING .* 0$$' $$log; then \
+	      echo "  an aimed meeting count is missing or 0"; status=1; \
+	    else \
+	      echo "  passed"; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Pictures for the documents

@@ -176,6 +176,26 @@ patch = "tests/faults/ctrl_zero_commits.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/blocks_before_reload.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/skid_valid_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/resync_tags_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/xbus_valid_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/empty_shadow_reloaded.patch"
+fails = "bench"
+
+[[fault]]
 name    = "hold_copy_moved"
 build   = "python3 tests/faults/move_hold_copy.py build/final/tnr.def"
 command = "make check-stall"
