@@ -294,6 +294,12 @@ CELL_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT_DIR)/sg13g2_sram/verilog/$(SRAM_MASTER).v \
               $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
+# The testbench takes the SRAM model that reports every window access, with
+# its package ahead of it
+SRAM_MODEL   = tb/sram_access_pkg.sv tb/sram_2p_256x32_model.sv \
+               $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_MODELS = $(filter-out $(KIT_DIR)/sg13g2_sram/%,$(CELL_MODELS)) $(SRAM_MODEL)
+
 # Scan shift through every chain of the final netlist, whose chains the
 # clock tree stage reorders and repair fills with delay cells
 SCAN_STAGE        ?= $(FINAL_DIR)/tnr.odb
@@ -330,7 +336,7 @@ reset-sim:
 	$(if $(RESET_MISSING),@echo "reset-sim: no run of $(RESET_MISSING) in tb/runs.txt"; exit 1)
 	mkdir -p $(RESET_DIR)
 	rm -f $(RESET_DIR)/*.log $(RESET_DIR)/*.run
-	printf '%s\n' $(CELL_MODELS) $(RTL_SOURCES) $(BENCH_SOURCES) > $(RESET_DIR)/files.f
+	printf '%s\n' $(BENCH_MODELS) $(RTL_SOURCES) $(filter-out $(SRAM_MODEL),$(BENCH_SOURCES)) > $(RESET_DIR)/files.f
 	$(MAKE) --no-print-directory --output-sync=target -k -j $(SIM_JOBS) $(RESET_LOGS)
 	@echo "reset-sim: $(words $(RESET_LOGS)) runs passed"
 
@@ -411,11 +417,11 @@ VERILATOR_OPTIONS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 # The main process of the bench becomes one very long C++ function, which
 # the compiler takes over ten minutes to optimize, so the bench is compiled
 # without optimization and each run takes a few seconds.
-$(PHASE_BENCH): $(RTL_SOURCES) $(BENCH_SOURCES)
+$(PHASE_BENCH): $(RTL_SOURCES) $(BENCH_SOURCES) $(SRAM_MODEL)
 	rm -rf $(PHASE_DIR)/obj
 	mkdir -p $(PHASE_DIR)
 	$(VERILATOR) $(VERILATOR_OPTIONS) --cc --main --exe --Mdir $(PHASE_DIR)/obj --top-module tnr_tb -o bench \
-	  -Itb -Irtl $(CELL_MODELS) $(RTL_SOURCES) $(BENCH_SOURCES) > $(PHASE_DIR)/build.log 2>&1 \
+	  -Itb -Irtl $(BENCH_MODELS) $(RTL_SOURCES) $(filter-out $(SRAM_MODEL),$(BENCH_SOURCES)) > $(PHASE_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(PHASE_DIR)/build.log; exit 1; }
 	$(MAKE) -s -C $(PHASE_DIR)/obj -f Vtnr_tb.mk -j $(SIM_JOBS) OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
 	  > $(PHASE_DIR)/compile.log 2>&1 || { tail -n 20 $(PHASE_DIR)/compile.log; exit 1; }

@@ -51,6 +51,7 @@
   "bench": {
     "top": "tnr_tb",
     "files": [
+      "tb/sram_access_pkg.sv",
       "tb/tnr_model_pkg.sv",
       "tb/tnr_stimulus_pkg.sv",
       "tb/tnr_tb.sv"

@@ -27,7 +27,9 @@ sdc  = ["constraints/tnr_shift.sdc"]
 # ------------------------------------------------------------------
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_access_pkg.sv", "tb/sram_2p_256x32_model.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # ------------------------------------------------------------------
 # Scan
@@ -193,6 +195,22 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/empty_shadow_reloaded.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/release_on_sequencer_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/feed_beat_into_full_ring.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/current_beat_into_full_store.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/crossing_bus_held_in_stall.patch"
 fails = "bench"
 
 [[fault]]
