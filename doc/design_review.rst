@@ -57,8 +57,10 @@ block or lose data. Minor ones are wrong figures or rules.
      - serious
      - A column is released by the port B read actually performed on its last
        fetch line.
-     - ``stalls`` (random holds over every slot cycle), ``clamp`` (vectors at
-       every window edge), SRAM collision assertion in the RTL
+     - ``stalls`` (holds that start while fetch line 7 waits in R0, in both
+       references, for odd blocks and row ends, held until the writer could
+       reach the read's word), with the window-read check of the testbench;
+       the planted fault ``release_on_sequencer_count`` fails ``stalls``
    * - 4
      - After a core reset alone no request came from APB, so the core ran on
        the defaults.

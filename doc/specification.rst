@@ -482,6 +482,18 @@ latency, the readies during and after each reset and every control output
 for unknown values in every cycle. Each run has a watchdog and fails if it
 checks no block. The runs are listed below.
 
+Every window read is also checked where it is performed. The SRAM model of
+the testbench has the kit macro's ports and behaviour and reports each
+performed access to a package of the testbench. The testbench follows the
+slot cycle and the hold from the ports, classifies each read by block,
+scoring offset or fetch line, and compares the 32 bits of each enabled SRAM
+with the samples that the reference model holds at that word (line l of ring
+column c at word 48c + l modulo 256, group g in SRAM g mod 4). A read outside
+its block's four window columns, a read during a hold or in reset, and a
+read that cannot be classified are errors, and a run fails if it checks no
+read of either reference. The same model serves the gate-level runs, so the
+check also holds on the netlists.
+
 .. table:: Testbench runs
 
    ======================== ==============================================================
@@ -492,7 +504,10 @@ checks no block. The runs are listed below.
    ``stalls``               random output ready, a TVALID-first slave, a 200-cycle stall
                             at a frame's last block after a commit, a stall from the
                             seventh beat of a frame's last block while a commit waits
-                            to load, with BUSY read through the stall
+                            to load, with BUSY read through the stall, and holds that
+                            start while fetch line 7 waits in R0, with both feeds
+                            always valid, held until the writer could reach the
+                            read's word
    ``backpressure``         gaps on every input, feeds paced at the feed rule
    ``rows``                 two rows of 1920 and two of 960, next row's block waiting
    ``clamp``                vectors at and beyond every window edge, both references,
@@ -500,20 +515,155 @@ checks no block. The runs are listed below.
    ``ties``                 content that makes candidates tie
    ``registers``            reset values, read-back, weight saturation, unmapped and
                             read-only accesses, BUSY and refused commits, commits at frame
-                            starts, framing bits, APB transfers set up in reset
+                            starts and stepped across a frame's first output beat,
+                            framing bits, APB transfers set up in reset, cut by a reset
+                            and kept in their access phase through it, STATUS after an
+                            APB reset
    ``resets`` (two seeds)   each reset alone in a block and in a column, an access in the
                             first ready cycle, both resets together at the minimum
                             length, random start state, resync on row tags near a row end,
                             reload of the committed set, a commit set up after a minimum
-                            core reset and done before BUSY rises for the reload
-   ``apb_sweep``            an APB reset at each of 63 points of one settings transfer
+                            core reset and done before BUSY rises for the reload, timed
+                            by counted clock edges, a core reset while a commit waits
+                            and while a beat is offered, an APB reset during the reload
+   ``apb_sweep``            an APB reset at each of 63 points of one settings transfer,
+                            and a fine pass at other phases around the load
    ``mixed`` (two seeds)    random mixture of the cases above
    ======================== ==============================================================
 
 The RTL also asserts that the output skid never overflows and that no SRAM
 read and write meet on one word at one edge.
 
-13.2 Checks of the project's own
+13.2 Requests that meet
+-----------------------
+
+Every meeting of requests for which the interface specification gives the
+outcome, or states that the order is free, is aimed at by one testbench run.
+That run counts each time the meeting is reached, prints the count as a
+``MEETING`` line, and fails if it stays at zero. Each meeting has a planted
+fault of the sign-off configuration that the testbench fails, listed by the
+name of its patch in ``tests/faults``.
+
+.. list-table:: Meetings, runs and faults
+   :header-rows: 1
+   :widths: 30 14 30 26
+
+   * - Meeting
+     - Run
+     - Count
+     - Fault
+   * - SRAM read and write on one word, one edge (never happens)
+     - ``clamp``, ``stalls``
+     - reads of the ring column that a waiting feed beat would overwrite
+     - ``read_outside_window``, ``feed_beat_into_full_ring``,
+       ``release_on_sequencer_count``
+   * - a hold with the last fetch line's read in R0 (section 6)
+     - ``stalls``
+     - 16 counts, one for each reference and case: odd blocks with the
+       winner in each group, and row ends with the winner in each window
+       column
+     - ``release_on_sequencer_count``
+   * - register write during a settings transfer
+     - ``registers``
+     - register writes while ``BUSY`` is high
+     - ``write_in_transfer_to_shadow``
+   * - commit while ``BUSY`` is high
+     - ``registers``
+     - refused commits
+     - ``refused_commit_copies``
+   * - commit done before a frame's first input beat
+     - ``registers``
+     - commits that load with that frame
+     - ``commit_request_late``
+   * - commit done after a frame's first output beat
+     - ``registers``
+     - commits that wait for the next frame
+     - ``load_at_any_pair``
+   * - commit done between those two beats (either frame)
+     - ``registers``
+     - commits stepped across the window until one loads with the frame and
+       one a cycle later waits
+     - ``k_from_late_request``
+   * - output stall while a pending commit loads
+     - ``stalls``
+     - stalls at a frame's last block with the commit waiting to load
+     - ``settings_load_in_stall``; the stall at the load point itself
+       cannot occur and is proved (section 13.3)
+   * - commit after a core reset, before ``BUSY`` rises
+     - ``resets``
+     - commits completed at the third ``apb_clk`` edge after the core reset
+       pin falls
+     - ``commit_lost_before_reload``
+   * - core reset during a settings transfer
+     - ``resets``
+     - core resets while a commit waits for the next frame
+     - ``write_in_transfer_to_shadow`` (the reloaded set is the committed
+       one). No small patch stops the transfer from completing, because the
+       request is a level held until the acknowledge and any reload serves it
+   * - APB reset during a settings transfer
+     - ``apb_sweep``
+     - APB resets at each point of one transfer, and a fine pass around the
+       load
+     - ``shadow_reset_by_apb``
+   * - APB reset during the reload after a core reset
+     - ``resets``
+     - APB resets held across the reload
+     - ``blocks_before_reload``
+   * - APB reset during an APB transfer
+     - ``registers``
+     - transfers cut by the reset, and transfers kept in their access phase
+     - ``cut_transfer_performed``
+   * - APB transfer set up while the APB domain is in reset
+     - ``registers``
+     - transfers set up in reset
+     - ``read_set_up_in_reset_empty``
+   * - ``STATUS`` read after an APB reset
+     - ``registers``
+     - reads from the sixth ``apb_clk`` edge on
+     - ``framing_lost_on_apb_reset``
+   * - write of 0 to ``CTRL``
+     - ``registers``
+     - writes of 0
+     - ``ctrl_zero_commits``
+   * - both resets together at the minimum length
+     - ``resets``
+     - overlaps of four ``apb_clk`` cycles
+     - ``empty_shadow_reloaded``
+   * - core reset while ``out_tvalid`` is high
+     - ``resets``
+     - core resets with a beat offered
+     - ``skid_valid_in_reset``
+   * - different row tags at the resync
+     - ``resets``
+     - resyncs with an input behind
+     - ``resync_tags_ignored``
+   * - back-pressure on the current input
+     - ``backpressure``
+     - cycles with a current beat waiting
+     - ``current_beat_into_full_store``
+   * - back-pressure on a feed
+     - ``backpressure``
+     - cycles with a feed beat waiting
+     - ``feed_beat_into_full_ring``
+   * - ``out_tready`` low
+     - ``stalls``
+     - cycles with a beat offered and not taken
+     - ``skid_hold_on_push``
+   * - crossing bus during a stall
+     - ``stalls``
+     - crossing-bus checks while the hold is set
+     - ``crossing_bus_held_in_stall``
+   * - crossing bus during a core reset
+     - ``resets``
+     - crossing-bus checks while the core is in reset
+     - ``xbus_valid_reset``
+
+The runs ``resets`` are also run at two other phases of ``apb_clk`` against
+``core_clk`` (``make bench-phases``, phases 0.08 and 0.71 of the APB period
+against the 0.37 of the twelve runs), and each still reaches every meeting
+that it aims at.
+
+13.3 Checks of the project's own
 --------------------------------
 
 The checks below cover targets that the sign-off command does not measure.
@@ -593,7 +743,7 @@ only within 100 um (Manhattan) of the centroid of the enables that it drives,
 because the readers' registers spill over the column edges. The bound is the
 height of one pin channel.
 
-13.3 Sign-off
+13.4 Sign-off
 -------------
 
 The level ``tnr`` is signed off by the sign-off command with the
@@ -601,10 +751,11 @@ configuration of the sign-off folder, which includes the locked limits. The
 modes are ``func`` and ``shift``, timed at the slow, typical and fast corners
 with extracted parasitics and 5% OCV.
 
-The configuration lists five faults that the sign-off command plants in a
+The configuration lists 24 faults that the sign-off command plants in a
 copy of the project, each of which must fail a check that passes without
-it. They are given in the table below, with their patches and scripts in
-``tests/faults``.
+it. Their patches and scripts are in ``tests/faults``. The faults placed at
+meetings of requests are given in section 13.2, and the ones below are not
+tied to a single meeting or are caught by another check.
 
 .. table:: Planted faults
 
@@ -614,14 +765,18 @@ it. They are given in the table below, with their patches and scripts in
    settings load in a stall       a pending set loads as soon as the hold is set   bench
    commit lost before the reload  a commit before ``BUSY`` rises leaves the        bench
                                   shadow unchanged
-   reads outside the window       every window read enables all four SRAMs         bench, through
-                                                                                   the SRAM
-                                                                                   collision
+   reads outside the window       every window read enables all four SRAMs         bench, at the
+                                                                                   window-read
+                                                                                   check and the
+                                                                                   SRAM collision
                                                                                    assertion
-   hold only on a push            the skid asks for the hold only in the cycle     bench, through
-                                  of a push                                        the skid
-                                                                                   overflow
-                                                                                   assertion
+   hold only on a push            the skid asks for the hold only in the cycle     bench, at the
+                                  of a push                                        window-read
+                                                                                   check (a read
+                                                                                   during a hold)
+   early column release           a column is released on the sequencer count,     bench, at the
+                                  while the read of its last fetch line waits in   window-read
+                                  R0                                               check
    hold copy moved                the forward hold copy placed on a long-term      ``check-stall``
                                   SRAM in the final DEF
    ============================== ================================================ ===============
