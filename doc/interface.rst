@@ -369,7 +369,8 @@ resource.
    APB reset during a settings transfer               the core keeps the old or takes the new set
                                                       whole
    APB reset during the reload after a core reset     the reload is requested again after the APB
-                                                      reset, and no block starts until it has landed
+                                                      reset, no block starts until it has landed, and
+                                                      it delivers the most recently committed set
    APB reset during an APB transfer                   not performed, or performed at the fourth
                                                       ``apb_clk`` edge after the reset pin rises if the
                                                       master keeps the transfer in its access phase
