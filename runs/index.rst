@@ -36,6 +36,8 @@ tree. Cells count standard cells and SRAMs.
    r15    14334e2, flow of 2b8bbae                4 checks        +0.426   0        +0.068   none       n/a    802,186     41,181
    r16    14334e2, flow of be87003                sign-off OPEN   +0.426   0        +0.068   none       1 open 802,186     41,181
    r17    14334e2, release 1.1 at 198446d         release run     +0.426   0        +0.068   none       1 open 802,186     41,181
+   r18    14334e2, testbench of 7e807ed           5 checks        n/a      n/a      n/a      n/a        n/a    n/a         n/a
+   r19    14334e2, release 1.1.1 at cf21298       release run     +0.426   0        +0.068   none       1 open 802,186     41,181
    ====== ======================================= =============== ======== ======== ======== ========== ====== =========== ========
 
 In r04 the hold figure is at the fast corner, and the overflow column counts
@@ -53,9 +55,11 @@ Records: ``r01_first_synthesis.rst`` (r01 and r02), ``r03_first_placement.rst``,
 ``r08_eco_hold.rst``, ``r09_release.rst``, ``r10_hold_copies.rst`` and
 ``r12_release.rst`` (r11 and r12), ``r13_baseline.rst``,
 ``r14_correlation.rst`` (its seven steps), ``r15_clock_tree.rst`` and
-``r17_release.rst`` (r16 and r17). The figures in ``signoff.csv`` were
-written by the sign-off command's ``--record`` in r16, on the layout of
-be87003, and compared in r17. From r13 on the figures come from sign-off
+``r17_release.rst`` (r16 and r17) and ``r19_release.rst`` (r18 and r19).
+The figures in ``signoff.csv`` were written by the sign-off command's
+``--record`` in r16, on the layout of be87003, and compared in r17 and in
+r19, whose layout is the same. r18 ran the functional checks alone, on the
+testbench of release 1.1.1. From r13 on the figures come from sign-off
 runs of the named checks, and r14's are those of its last step.
 
 2 Releases
