@@ -609,3 +609,9 @@ count-faults: scripts/count_layout.tcl
 	  fi; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock and data activity of the register groups
+# ----------------------------------------------------------------------------
+
+include scripts/activity.mk
