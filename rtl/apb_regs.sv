@@ -8,6 +8,7 @@ module apb_regs
   input  logic        apb_clk,
   input  logic        apb_rst_n,
   input  logic        shadow_rst_n,
+  input  logic        scan_en,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -129,6 +130,8 @@ module apb_regs
   // --------------------------------------------------------------------------
 
   settings_t                        programmed;
+  logic                             programmed_clk;
+  logic                             shadow_clk;
   logic                             commit;
   logic [3:0][WEIGHT_BITS-1:0]      write_weight;
   logic [3:0][3:0][WEIGHT_BITS-1:0] fwd_rows;
@@ -144,10 +147,20 @@ module apb_regs
     end
   end
 
-  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+  // The registers are clocked only in the access phase of a write, and in
+  // reset, so that a reset held from power-up loads the defaults also where
+  // no falling edge of the reset is seen
+  clock_gate u_programmed_gate (
+    .clk         (apb_clk),
+    .enable      (access_write | ~apb_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (programmed_clk)
+  );
+
+  always_ff @(posedge programmed_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       programmed <= SETTINGS_DEFAULT;
-    end else if (access_write) begin
+    end else begin
       if (access_index == NOISE_K_INDEX) begin
         programmed.noise_k <= apb_pwdata[NOISE_BITS-1:0];
       end
@@ -170,10 +183,15 @@ module apb_regs
 
   // The shadow has no reset. It changes only at a commit, so the core always
   // finds a whole committed set in it, also after an APB reset alone.
-  always_ff @(posedge apb_clk) begin
-    if (commit) begin
-      shadow <= programmed;
-    end
+  clock_gate u_shadow_gate (
+    .clk         (apb_clk),
+    .enable      (commit),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    shadow <= programmed;
   end
 
   always_ff @(posedge apb_clk or negedge shadow_rst_n) begin

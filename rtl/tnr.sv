@@ -216,6 +216,7 @@ module tnr
     .apb_clk       (apb_clk),
     .apb_rst_n     (apb_reset_n),
     .shadow_rst_n  (shadow_reset_n),
+    .scan_en       (scan_en),
     .apb_psel      (apb_psel),
     .apb_penable   (apb_penable),
     .apb_pwrite    (apb_pwrite),
