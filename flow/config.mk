@@ -159,17 +159,65 @@ export RESET_TREE_WIRE_CAP  = 0.173
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Liberty's fanout limit of 8 binds the tree's leaves too. With 150 um
-# between buffers the tree took over 30 levels and 2.6 to 4.1 ns of
-# latency, more under a skew limit, which the reset pins' maximum delay
-# cannot spare. At 300 um and without a skew limit it takes 16 levels.
-export CTS_CLUSTER_SIZE    = 8
-export CTS_BUF_DISTANCE    = 300
+# Every register hangs the same number of cells below the root driver: two
+# trunk drivers, a tap in each region and five region levels, of which a
+# clock gate and the buffers below it take the last three. Liberty's fanout
+# limit of 8 binds every level.
+export CLOCK_FANOUT        = 8
+export CLOCK_TRUNK_STAGES  = 2
+export CLOCK_REGION_LEVELS = 6
 
-# Unless given its cells, the tree builder may keep to one family of the
-# weakest buffer, which added 41% to the latency (1.6 to 2.4 ns)
-export CTS_BUF_LIST        = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
-                             sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+# Each driver is the cell of its level's list whose load over input
+# capacitance comes nearest the stage effort. The load counts the pins and
+# the wire at the platform's 0.173 fF/um, a star shortened to the share that
+# a Steiner tree of several pins needs.
+export CLOCK_STAGE_EFFORT  = 10
+
+# Scattered registers would give a leaf or the level above it a long wire,
+# which slows it beyond what sizing can balance. Such a cluster is halved
+# until its width plus height fits.
+export CLOCK_LEAF_EXTENT   = 150
+export CLOCK_TWIG_EXTENT   = 400
+export CLOCK_WIRE_CAP      = 0.173
+export CLOCK_STEINER_SHARE = 0.7
+export CLOCK_TRUNK_CELLS   = sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_TAP_CELLS     = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_REGION_CELLS  = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+
+# The two levels above the registers, below a gate and in the ungated
+# trees alike, are inverters, which switch with less internal power than
+# buffers and keep the clock's sense in pairs
+export CLOCK_MID_CELLS     = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
+export CLOCK_LEAF_CELLS    = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4
+export CLOCK_INSERT_BUFFER = sg13g2_buf_1
+
+# A gate's own output holds the clock-pin slew limit (150 ps at the typical
+# corner) up to about 30 fF, so its mids stand a quarter of the way out
+# towards their leaves
+export CLOCK_GATE_MID_SHARE    = 0.25
+export CLOCK_GATE_MAX_LOAD     = 25
+export CLOCK_GATE_DRIVER_CELLS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+# A gate gets a copy in another region only for a leaf's worth of registers
+# that lie far from the rest, such as across an SRAM
+export CLOCK_GATE_SPLIT_MIN      = 8
+export CLOCK_GATE_SPLIT_DISTANCE = 200
+
+# The balance sizes every driver for the mean arrival of up to 16 of its
+# registers, in two passes. The trunk drivers of each region, and the cells
+# below the taps, take a wider range than they were built with.
+export CLOCK_TRIM_PASSES      = 2
+export CLOCK_TRIM_SAMPLE      = 16
+export CLOCK_TRUNK_TRIM_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_TRIM_CELLS       = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_TRIM_INVERTERS   = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
+export CLOCK_TRIM_TOLERANCE   = 0.015
+
+# Sign-off allows 150 ps of slew at a clock pin at the typical corner,
+# which is about 0.24 ns at the slow one. The trim keeps the slow slew at
+# every pin of the tree within 0.21 ns, for the routed wires.
+export CLOCK_MAX_SLEW         = 0.21
+
 export CTS_CELL_PREFIX     = clkbuf_
 
 # The SRAM clock pins lead their registers, which gives the read path time
@@ -186,13 +234,16 @@ export SRAM_CLOCK_LEAD_TOLERANCE = 0.04
 export SRAM_CLOCK_LEAD_FAST      = 0.36
 export SRAM_CLOCK_LEAD_PASSES    = 3
 
-# Mean register arrival of release 1.0.1 at the tree stage (slow corner,
-# placement estimates), which the root delay brings the tree up to. One
-# buf_2 adds about 0.08 ns.
-export CTS_ARRIVAL_AIM           = 1.69
+# Mean register arrival at the tree stage (slow corner, placement
+# estimates) that the root delay brings the tree up to. Release 1.1's
+# reference arrival was 1.627 ns early and 1.939 ns late at sign-off. The
+# designed tree's early and late figures lie closer together, so its mean
+# is set between them. One buf_2 ahead of the root driver adds about
+# 0.12 ns.
+export CTS_ARRIVAL_AIM           = 1.76
 export CTS_ROOT_DELAY_BUFFER     = sg13g2_buf_2
-export CTS_ROOT_DELAY_STEP       = 0.08
-export CTS_ROOT_DELAY_MAX        = 8
+export CTS_ROOT_DELAY_STEP       = 0.12
+export CTS_ROOT_DELAY_MAX        = 3
 export SRAM_CLOCK_BUFFER         = sg13g2_buf_4
 export SRAM_CLOCK_BUFFER_DELAY   = 0.12
 
