@@ -608,7 +608,8 @@ proc driver_output_net {inst_name} {
 }
 
 # At the fast corner each SRAM must lead the earliest register of its
-# inputs. Each column's branch has a driver of its own, and is taken off
+# inputs. Each column's branch has two drivers of its own, one at the
+# column's centre and one half way to it, and is taken off
 # at the latest point that gives every SRAM of the column that lead: a
 # driver of its own beside the root driver, ahead of the root delay, or the
 # root driver, the column's hub or a strip's trunk driver.
@@ -656,7 +657,9 @@ foreach column {west east} {
   }
 
   lassign [tree_centroid $buffers] branch_x branch_y
-  lappend branch_heads [tree_drive $buffers $branch_x $branch_y $::env(CLOCK_TRUNK_CELLS) ${column}_sram_branch]
+  set branch [tree_drive $buffers $branch_x $branch_y $::env(CLOCK_TRUNK_CELLS) ${column}_sram_branch]
+  lassign [trunk_point $root_x $root_y $branch_x $branch_y 0.5] x y
+  lappend branch_heads [tree_drive [list $branch] $x $y $::env(CLOCK_TRUNK_CELLS) ${column}_sram_branch]
 }
 set sram_root [tree_drive $branch_heads [expr {$root_x + 4.0}] $root_y $::env(CLOCK_TRUNK_CELLS) sram_root]
 estimate_parasitics -placement
