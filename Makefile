@@ -243,8 +243,8 @@ CORR_STAGE       ?= $(FLOW_DIR)/12_eco.odb
 CORR_DIR         ?= build/correlation
 CORR_CORNERS      = slow:slow_1p08V_125C fast:fast_1p32V_m40C
 CORR_PARASITICS  ?= scaled
-CORR_SETUP_MARGIN ?= $(ECO_SETUP_MARGIN)
-CORR_HOLD_MARGIN  ?= $(ECO_HOLD_MARGIN)
+CORR_SETUP_MARGIN ?= $(CORR_SETUP_ERROR)
+CORR_HOLD_MARGIN  ?= $(CORR_HOLD_ERROR)
 
 correlate: scripts/correlate_slack.tcl
 	mkdir -p $(CORR_DIR)
@@ -465,7 +465,7 @@ $(FLOW_DIR)/images/8_detail_place.png: $(FLOW_DIR)/8_detail_place.odb flow/save_
 # Checks of the final files
 # ----------------------------------------------------------------------------
 
-.PHONY: check-xbus check-stall report-stall check-routed report-clock
+.PHONY: check-xbus check-stall report-stall check-routed report-clock report-stages report-stages-faults
 
 CHECK_DIR        ?= build/checks
 CHECK_NETLIST    ?= $(FINAL_DIR)/tnr.v
@@ -504,6 +504,29 @@ report-stall: scripts/report_stall_path.tcl scripts/netlist_walk.tcl
 	done; \
 	cat $(foreach corner,$(STALL_CORNERS),$(CHECK_DIR)/stall_path_$(corner).txt) > $(CHECK_DIR)/stall_path.txt || status=1; \
 	exit $$status
+
+# The slowest cell stages on the worst setup paths of mode func at the slow
+# corner, with a sign-off run's SPEF. Fails over the limit, and must fail
+# with a limit that no stage meets.
+STAGES_SIGNOFF_RUN ?= build/signoff/$(DESIGN_NAME)
+STAGES_PATHS       ?= 200
+STAGES_LIMIT       ?= 0.5
+
+report-stages: scripts/report_stages.tcl
+	mkdir -p $(CHECK_DIR)
+	STAGES_STAGE=$(FINAL_DIR)/$(DESIGN_NAME).odb STAGES_SPEF=$(STAGES_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+	  STAGES_PATHS=$(STAGES_PATHS) STAGES_LIMIT=$(STAGES_LIMIT) STAGES_OUT=$(CHECK_DIR)/stages.txt \
+	  $(PNR_RUN) scripts/report_stages.tcl 2>&1 | tee $(CHECK_DIR)/stages.log | grep -e '^report_stages' -e '^Error'
+	head -n 12 $(CHECK_DIR)/stages.txt
+
+report-stages-faults: scripts/report_stages.tcl
+	if $(MAKE) --no-print-directory report-stages STAGES_LIMIT=0.05 CHECK_DIR=$(CHECK_DIR)/stages_fault \
+	     > $(CHECK_DIR)_stages_fault.log 2>&1; then \
+	  echo "report-stages-faults: report-stages passed with a limit of 0.05 ns"; exit 1; \
+	fi; \
+	grep -q 'is over 0.050 ns' $(CHECK_DIR)/stages_fault/stages.log || \
+	  { echo "report-stages-faults: report-stages failed, but not on the limit"; exit 1; }; \
+	echo "report-stages-faults: report-stages failed with a limit of 0.05 ns"
 
 # Levels, insertion, reference arrival, port registers, SRAM leads and the
 # four SRAM paths of the ECO's layout, with a sign-off run's SPEF files, one

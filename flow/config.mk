@@ -264,16 +264,32 @@ export CAP_MARGIN          = 25
 export HOLD_SLACK_MARGIN   = 0.04
 
 # Global-route estimates read up to 0.42 ns more setup slack than sign-off,
-# on long nets of the current store's line multiplexers (run r14), so cells
-# are sized down only on paths with more slack than that
-export RECOVER_SETUP_MARGIN = 0.45
+# on long nets of the current store's line multiplexers (run r14). Cells
+# are sized down only on paths with more slack than that error and the
+# 0.3 ns setup target together.
+export RECOVER_SETUP_MARGIN = 0.72
 
 # The ECO times the routed design on its own extraction, scaled for each
 # corner and with the LEF's via resistances, as sign-off extracts. Over the
 # 200 worst endpoints of each check, mode and corner (run r14), it read at
-# most 0.4 ps more hold slack than sign-off, and never more setup slack.
+# most 0.4 ps more hold slack than sign-off, and never more setup slack,
+# so the correlation allows those errors. The ECO repairs setup up to the
+# 0.3 ns target.
 export ECO_HOLD_MARGIN     = 0.01
-export ECO_SETUP_MARGIN    = 0.0
+export ECO_SETUP_MARGIN    = 0.3
+export CORR_HOLD_ERROR     = 0.01
+export CORR_SETUP_ERROR    = 0.0
+
+# The ECO gives a stronger cell, or a buffer where the cell has no larger
+# drive, to every stage over 0.45 ns on the 1000 worst setup paths of each
+# path group at the slow corner, so that none stays over 0.5 ns on the 200
+# worst paths of mode func at sign-off. The flow's constraints mix both
+# modes, so more paths are taken than sign-off's 200. The drivers come
+# after the size-down, which never sees them.
+export DRIVE_PATHS         = 1000
+export DRIVE_STAGE_LIMIT   = 0.45
+export DRIVE_ROUNDS        = 4
+export DRIVE_BUFFER        = sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -90,7 +90,99 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 repair_design
+
+# Drive: a cell that takes longer than the limit on one of the worst setup
+# paths gets the next larger drive of its kind, or a buffer on its output
+# where it has none, a few rounds over
+proc next_drive {cell} {
+  if {![regexp {^(.*)_([0-9]+)$} $cell -> family drive]} {
+    return ""
+  }
+  set sizes {}
+  foreach lib_cell [get_lib_cells -quiet */${family}_*] {
+    if {[regexp "^${family}_(\[0-9\]+)\$" [get_name $lib_cell] -> size] && $size > $drive &&
+        [lsearch $::env(DONT_USE_CELLS) [get_name $lib_cell]] < 0} {
+      lappend sizes $size
+    }
+  }
+  if {[llength $sizes] == 0} {
+    return ""
+  }
+  return ${family}_[lindex [lsort -integer $sizes] 0]
+}
+
+proc slow_stages {} {
+  tee -quiet -variable text [list report_checks -path_delay max -corner slow \
+    -group_path_count $::env(DRIVE_PATHS) -endpoint_path_count 1 -format full -fields {input_pin} -digits 3]
+  set found [dict create]
+  set input_delay 0.0
+  set input ""
+  foreach line [split $text \n] {
+    if {[string match "Startpoint:*" $line]} {
+      set input ""
+    }
+    if {![regexp {^\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line -> delay arrival pin cell]} {
+      continue
+    }
+    set inst_name [join [lrange [split $pin /] 0 end-1] /]
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isSequential] ||
+        [[$inst getMaster] isBlock]} {
+      set input ""
+      continue
+    }
+    set iterm [$inst findITerm [lindex [split $pin /] end]]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set input $pin
+      set input_delay $delay
+    } elseif {$input ne ""} {
+      if {$input_delay + $delay > $::env(DRIVE_STAGE_LIMIT)} {
+        dict set found $inst_name [expr {$input_delay + $delay}]
+      }
+      set input ""
+    }
+  }
+  return $found
+}
+
+proc drive {} {
+  set drive_resized 0
+  set drive_buffered 0
+  set block $::block
+  for {set round 1} {$round <= $::env(DRIVE_ROUNDS)} {incr round} {
+    set stages [slow_stages]
+    puts [format "drive: round %d, %d stages over %.2f ns" $round [dict size $stages] $::env(DRIVE_STAGE_LIMIT)]
+    if {[dict size $stages] == 0} {
+      break
+    }
+    dict for {name delay} $stages {
+      set inst [$block findInst $name]
+      set larger [next_drive [[$inst getMaster] getName]]
+      if {$larger ne ""} {
+        replace_cell [get_cells $name] $larger
+        incr drive_resized
+      } else {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            insert_buffer -buffer_cell $::env(DRIVE_BUFFER) -net [get_nets [[$iterm getNet] getName]] \
+              -buffer_name drive -net_name drive
+            incr drive_buffered
+          }
+        }
+      }
+    }
+  }
+  puts "drive: $drive_resized cells resized, $drive_buffered buffers added"
+}
+
+# Setup repair can leave buffers of its own that are slow stages, so the
+# drive runs again after it
+drive
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+drive
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Cells that kept their size stay where they are, so only new and resized
