@@ -15,1688 +15,1688 @@ create_clock -name apb_clk -period 20.000000 [get_ports {apb_clk}]
 set_clock_uncertainty -setup 0.600000 apb_clk
 set_clock_uncertainty -hold 0.050000 apb_clk
 set_propagated_clock [get_clocks {apb_clk}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[0]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[0]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[10]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[10]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[11]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[11]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[1]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[1]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[2]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[2]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[3]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[3]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[4]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[4]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[5]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[5]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[6]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[6]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[7]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[7]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[8]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[8]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[9]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_paddr[9]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_penable}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_penable}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_psel}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_psel}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[0]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[0]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[10]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[10]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[11]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[11]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[12]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[12]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[13]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[13]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[14]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[14]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[15]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[15]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[16]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[16]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[17]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[17]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[18]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[18]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[19]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[19]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[1]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[1]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[20]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[20]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[21]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[21]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[22]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[22]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[23]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[23]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[24]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[24]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[25]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[25]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[26]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[26]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[27]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[27]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[28]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[28]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[29]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[29]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[2]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[2]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[30]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[30]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[31]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[31]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[3]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[3]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[4]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[4]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[5]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[5]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[6]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[6]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[7]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[7]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[8]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[8]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[9]}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwdata[9]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwrite}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pwrite}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_rst_n}]
-set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_rst_n}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {core_rst_n}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {core_rst_n}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[0]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[0]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[10]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[10]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[11]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[11]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[12]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[12]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[13]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[13]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[14]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[14]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[15]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[15]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[16]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[16]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[17]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[17]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[18]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[18]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[19]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[19]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[1]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[1]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[20]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[20]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[21]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[21]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[22]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[22]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[23]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[23]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[24]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[24]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[25]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[25]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[26]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[26]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[27]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[27]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[28]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[28]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[29]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[29]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[2]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[2]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[30]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[30]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[31]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[31]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[32]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[32]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[33]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[33]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[34]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[34]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[35]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[35]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[36]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[36]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[37]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[37]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[38]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[38]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[39]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[39]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[3]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[3]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[40]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[40]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[41]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[41]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[42]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[42]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[43]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[43]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[44]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[44]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[45]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[45]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[46]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[46]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[47]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[47]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[48]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[48]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[49]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[49]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[4]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[4]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[50]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[50]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[51]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[51]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[52]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[52]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[53]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[53]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[54]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[54]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[55]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[55]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[56]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[56]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[57]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[57]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[58]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[58]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[59]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[59]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[5]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[5]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[60]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[60]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[61]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[61]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[62]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[62]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[63]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[63]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[6]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[6]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[7]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[7]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[8]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[8]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[9]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tdata[9]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tlast}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tlast}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[0]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[0]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[10]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[10]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[11]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[11]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[12]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[12]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[13]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[13]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[14]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[14]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[15]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[15]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[16]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[16]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[17]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[17]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[18]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[18]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[19]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[19]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[1]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[1]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[20]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[20]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[21]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[21]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[22]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[22]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[23]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[23]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[24]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[24]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[25]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[25]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[26]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[26]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[27]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[27]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[28]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[28]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[29]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[29]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[2]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[2]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[30]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[30]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[31]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[31]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[32]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[32]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[33]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[33]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[34]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[34]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[35]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[35]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[36]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[36]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[37]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[37]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[3]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[3]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[4]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[4]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[5]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[5]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[6]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[6]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[7]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[7]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[8]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[8]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[9]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tuser[9]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tvalid}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tvalid}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[0]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[0]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[100]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[100]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[101]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[101]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[102]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[102]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[103]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[103]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[104]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[104]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[105]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[105]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[106]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[106]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[107]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[107]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[108]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[108]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[109]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[109]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[10]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[10]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[110]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[110]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[111]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[111]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[112]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[112]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[113]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[113]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[114]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[114]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[115]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[115]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[116]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[116]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[117]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[117]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[118]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[118]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[119]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[119]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[11]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[11]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[120]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[120]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[121]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[121]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[122]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[122]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[123]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[123]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[124]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[124]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[125]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[125]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[126]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[126]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[127]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[127]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[12]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[12]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[13]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[13]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[14]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[14]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[15]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[15]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[16]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[16]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[17]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[17]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[18]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[18]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[19]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[19]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[1]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[1]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[20]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[20]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[21]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[21]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[22]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[22]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[23]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[23]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[24]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[24]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[25]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[25]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[26]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[26]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[27]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[27]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[28]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[28]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[29]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[29]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[2]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[2]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[30]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[30]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[31]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[31]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[32]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[32]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[33]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[33]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[34]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[34]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[35]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[35]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[36]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[36]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[37]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[37]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[38]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[38]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[39]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[39]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[3]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[3]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[40]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[40]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[41]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[41]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[42]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[42]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[43]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[43]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[44]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[44]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[45]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[45]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[46]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[46]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[47]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[47]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[48]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[48]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[49]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[49]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[4]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[4]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[50]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[50]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[51]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[51]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[52]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[52]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[53]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[53]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[54]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[54]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[55]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[55]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[56]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[56]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[57]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[57]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[58]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[58]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[59]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[59]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[5]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[5]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[60]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[60]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[61]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[61]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[62]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[62]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[63]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[63]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[64]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[64]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[65]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[65]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[66]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[66]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[67]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[67]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[68]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[68]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[69]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[69]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[6]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[6]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[70]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[70]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[71]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[71]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[72]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[72]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[73]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[73]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[74]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[74]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[75]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[75]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[76]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[76]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[77]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[77]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[78]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[78]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[79]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[79]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[7]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[7]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[80]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[80]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[81]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[81]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[82]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[82]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[83]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[83]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[84]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[84]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[85]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[85]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[86]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[86]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[87]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[87]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[88]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[88]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[89]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[89]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[8]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[8]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[90]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[90]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[91]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[91]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[92]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[92]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[93]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[93]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[94]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[94]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[95]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[95]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[96]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[96]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[97]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[97]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[98]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[98]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[99]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[99]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[9]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tdata[9]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tlast}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tlast}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tuser[0]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tuser[0]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tuser[1]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tuser[1]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tuser[2]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tuser[2]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tuser[3]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tuser[3]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tuser[4]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tuser[4]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tvalid}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tvalid}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[0]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[0]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[100]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[100]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[101]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[101]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[102]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[102]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[103]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[103]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[104]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[104]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[105]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[105]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[106]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[106]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[107]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[107]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[108]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[108]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[109]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[109]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[10]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[10]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[110]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[110]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[111]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[111]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[112]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[112]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[113]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[113]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[114]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[114]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[115]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[115]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[116]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[116]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[117]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[117]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[118]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[118]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[119]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[119]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[11]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[11]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[120]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[120]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[121]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[121]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[122]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[122]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[123]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[123]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[124]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[124]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[125]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[125]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[126]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[126]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[127]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[127]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[12]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[12]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[13]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[13]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[14]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[14]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[15]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[15]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[16]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[16]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[17]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[17]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[18]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[18]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[19]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[19]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[1]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[1]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[20]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[20]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[21]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[21]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[22]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[22]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[23]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[23]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[24]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[24]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[25]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[25]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[26]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[26]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[27]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[27]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[28]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[28]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[29]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[29]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[2]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[2]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[30]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[30]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[31]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[31]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[32]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[32]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[33]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[33]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[34]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[34]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[35]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[35]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[36]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[36]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[37]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[37]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[38]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[38]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[39]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[39]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[3]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[3]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[40]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[40]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[41]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[41]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[42]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[42]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[43]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[43]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[44]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[44]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[45]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[45]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[46]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[46]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[47]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[47]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[48]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[48]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[49]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[49]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[4]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[4]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[50]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[50]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[51]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[51]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[52]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[52]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[53]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[53]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[54]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[54]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[55]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[55]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[56]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[56]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[57]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[57]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[58]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[58]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[59]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[59]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[5]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[5]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[60]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[60]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[61]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[61]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[62]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[62]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[63]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[63]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[64]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[64]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[65]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[65]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[66]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[66]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[67]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[67]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[68]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[68]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[69]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[69]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[6]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[6]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[70]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[70]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[71]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[71]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[72]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[72]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[73]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[73]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[74]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[74]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[75]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[75]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[76]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[76]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[77]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[77]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[78]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[78]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[79]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[79]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[7]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[7]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[80]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[80]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[81]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[81]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[82]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[82]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[83]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[83]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[84]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[84]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[85]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[85]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[86]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[86]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[87]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[87]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[88]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[88]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[89]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[89]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[8]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[8]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[90]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[90]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[91]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[91]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[92]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[92]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[93]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[93]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[94]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[94]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[95]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[95]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[96]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[96]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[97]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[97]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[98]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[98]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[99]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[99]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[9]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tdata[9]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tlast}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tlast}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tuser[0]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tuser[0]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tuser[1]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tuser[1]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tuser[2]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tuser[2]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tuser[3]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tuser[3]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tuser[4]}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tuser[4]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tvalid}]
-set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tvalid}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tready}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tready}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {scan_en}]
-set_input_delay 2.800000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 2.800000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {test_mode}]
-set_input_delay 2.800000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {test_mode}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {test_mode}]
-set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {test_mode}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[0]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[0]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[10]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[10]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[11]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[11]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[12]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[12]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[13]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[13]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[14]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[14]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[15]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[15]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[1]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[1]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[2]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[2]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[3]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[3]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[4]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[4]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[5]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[5]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[6]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[6]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[7]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[7]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[8]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[8]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[9]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_be[9]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[0]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[0]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[100]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[100]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[101]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[101]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[102]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[102]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[103]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[103]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[104]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[104]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[105]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[105]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[106]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[106]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[107]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[107]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[108]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[108]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[109]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[109]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[10]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[10]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[110]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[110]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[111]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[111]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[112]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[112]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[113]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[113]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[114]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[114]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[115]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[115]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[116]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[116]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[117]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[117]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[118]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[118]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[119]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[119]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[11]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[11]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[120]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[120]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[121]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[121]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[122]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[122]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[123]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[123]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[124]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[124]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[125]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[125]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[126]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[126]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[127]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[127]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[12]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[12]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[13]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[13]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[14]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[14]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[15]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[15]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[16]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[16]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[17]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[17]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[18]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[18]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[19]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[19]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[1]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[1]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[20]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[20]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[21]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[21]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[22]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[22]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[23]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[23]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[24]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[24]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[25]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[25]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[26]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[26]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[27]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[27]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[28]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[28]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[29]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[29]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[2]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[2]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[30]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[30]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[31]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[31]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[32]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[32]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[33]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[33]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[34]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[34]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[35]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[35]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[36]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[36]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[37]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[37]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[38]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[38]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[39]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[39]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[3]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[3]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[40]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[40]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[41]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[41]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[42]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[42]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[43]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[43]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[44]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[44]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[45]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[45]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[46]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[46]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[47]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[47]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[48]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[48]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[49]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[49]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[4]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[4]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[50]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[50]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[51]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[51]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[52]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[52]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[53]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[53]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[54]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[54]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[55]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[55]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[56]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[56]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[57]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[57]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[58]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[58]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[59]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[59]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[5]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[5]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[60]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[60]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[61]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[61]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[62]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[62]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[63]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[63]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[64]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[64]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[65]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[65]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[66]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[66]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[67]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[67]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[68]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[68]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[69]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[69]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[6]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[6]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[70]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[70]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[71]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[71]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[72]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[72]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[73]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[73]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[74]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[74]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[75]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[75]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[76]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[76]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[77]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[77]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[78]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[78]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[79]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[79]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[7]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[7]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[80]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[80]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[81]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[81]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[82]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[82]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[83]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[83]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[84]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[84]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[85]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[85]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[86]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[86]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[87]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[87]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[88]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[88]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[89]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[89]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[8]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[8]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[90]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[90]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[91]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[91]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[92]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[92]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[93]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[93]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[94]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[94]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[95]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[95]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[96]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[96]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[97]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[97]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[98]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[98]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[99]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[99]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[9]}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_data[9]}]
-set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_valid}]
-set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_in_valid}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[0]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[0]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[10]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[10]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[11]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[11]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[12]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[12]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[13]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[13]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[14]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[14]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[15]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[15]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[16]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[16]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[17]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[17]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[18]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[18]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[19]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[19]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[1]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[1]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[20]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[20]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[21]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[21]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[22]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[22]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[23]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[23]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[24]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[24]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[25]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[25]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[26]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[26]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[27]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[27]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[28]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[28]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[29]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[29]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[2]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[2]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[30]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[30]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[31]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[31]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[3]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[3]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[4]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[4]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[5]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[5]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[6]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[6]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[7]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[7]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[8]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[8]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[9]}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_prdata[9]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pready}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pready}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pslverr}]
-set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {apb_pslverr}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tready}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {cur_tready}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tready}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {fwd_tready}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tready}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {ltr_tready}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[0]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[0]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[10]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[10]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[11]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[11]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[12]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[12]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[13]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[13]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[14]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[14]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[15]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[15]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[16]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[16]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[17]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[17]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[18]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[18]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[19]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[19]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[1]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[1]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[20]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[20]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[21]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[21]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[22]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[22]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[23]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[23]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[24]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[24]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[25]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[25]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[26]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[26]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[27]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[27]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[28]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[28]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[29]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[29]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[2]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[2]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[30]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[30]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[31]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[31]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[32]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[32]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[33]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[33]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[34]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[34]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[35]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[35]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[36]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[36]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[37]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[37]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[38]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[38]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[39]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[39]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[3]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[3]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[40]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[40]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[41]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[41]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[42]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[42]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[43]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[43]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[44]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[44]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[45]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[45]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[46]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[46]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[47]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[47]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[48]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[48]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[49]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[49]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[4]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[4]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[50]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[50]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[51]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[51]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[52]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[52]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[53]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[53]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[54]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[54]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[55]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[55]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[56]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[56]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[57]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[57]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[58]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[58]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[59]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[59]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[5]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[5]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[60]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[60]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[61]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[61]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[62]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[62]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[63]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[63]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[6]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[6]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[7]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[7]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[8]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[8]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[9]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tdata[9]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tlast}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tlast}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tuser[0]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tuser[0]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tuser[1]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tuser[1]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tvalid}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {out_tvalid}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 2.800000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.programmed[28]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[0]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[0]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[10]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[10]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[11]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[11]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[12]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[12]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[13]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[13]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[14]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[14]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[15]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[15]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[1]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[1]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[2]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[2]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[3]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[3]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[4]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[4]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[5]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[5]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[6]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[6]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[7]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[7]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[8]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[8]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[9]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_be[9]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[0]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[0]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[100]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[100]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[101]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[101]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[102]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[102]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[103]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[103]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[104]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[104]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[105]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[105]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[106]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[106]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[107]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[107]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[108]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[108]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[109]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[109]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[10]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[10]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[110]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[110]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[111]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[111]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[112]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[112]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[113]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[113]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[114]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[114]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[115]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[115]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[116]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[116]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[117]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[117]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[118]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[118]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[119]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[119]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[11]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[11]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[120]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[120]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[121]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[121]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[122]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[122]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[123]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[123]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[124]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[124]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[125]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[125]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[126]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[126]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[127]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[127]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[12]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[12]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[13]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[13]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[14]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[14]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[15]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[15]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[16]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[16]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[17]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[17]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[18]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[18]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[19]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[19]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[1]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[1]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[20]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[20]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[21]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[21]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[22]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[22]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[23]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[23]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[24]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[24]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[25]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[25]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[26]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[26]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[27]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[27]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[28]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[28]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[29]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[29]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[2]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[2]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[30]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[30]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[31]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[31]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[32]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[32]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[33]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[33]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[34]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[34]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[35]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[35]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[36]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[36]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[37]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[37]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[38]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[38]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[39]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[39]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[3]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[3]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[40]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[40]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[41]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[41]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[42]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[42]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[43]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[43]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[44]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[44]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[45]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[45]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[46]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[46]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[47]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[47]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[48]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[48]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[49]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[49]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[4]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[4]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[50]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[50]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[51]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[51]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[52]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[52]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[53]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[53]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[54]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[54]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[55]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[55]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[56]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[56]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[57]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[57]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[58]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[58]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[59]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[59]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[5]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[5]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[60]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[60]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[61]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[61]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[62]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[62]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[63]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[63]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[64]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[64]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[65]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[65]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[66]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[66]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[67]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[67]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[68]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[68]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[69]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[69]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[6]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[6]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[70]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[70]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[71]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[71]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[72]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[72]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[73]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[73]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[74]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[74]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[75]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[75]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[76]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[76]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[77]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[77]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[78]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[78]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[79]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[79]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[7]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[7]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[80]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[80]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[81]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[81]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[82]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[82]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[83]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[83]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[84]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[84]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[85]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[85]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[86]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[86]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[87]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[87]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[88]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[88]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[89]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[89]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[8]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[8]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[90]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[90]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[91]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[91]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[92]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[92]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[93]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[93]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[94]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[94]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[95]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[95]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[96]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[96]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[97]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[97]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[98]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[98]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[99]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[99]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[9]}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_data[9]}]
-set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_valid}]
-set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_ltr_lane[4].u_lane.g_phase[0].total[7]$_DFF_P_/CLK}] [get_ports {xb_out_valid}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[0]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[0]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[10]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[10]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[11]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[11]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[1]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[1]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[2]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[2]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[3]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[3]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[4]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[4]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[5]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[5]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[6]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[6]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[7]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[7]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[8]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[8]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[9]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_paddr[9]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_penable}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_penable}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_psel}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_psel}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[0]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[0]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[10]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[10]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[11]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[11]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[12]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[12]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[13]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[13]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[14]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[14]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[15]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[15]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[16]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[16]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[17]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[17]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[18]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[18]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[19]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[19]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[1]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[1]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[20]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[20]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[21]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[21]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[22]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[22]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[23]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[23]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[24]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[24]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[25]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[25]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[26]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[26]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[27]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[27]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[28]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[28]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[29]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[29]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[2]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[2]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[30]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[30]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[31]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[31]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[3]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[3]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[4]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[4]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[5]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[5]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[6]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[6]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[7]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[7]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[8]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[8]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[9]}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwdata[9]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwrite}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pwrite}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_rst_n}]
+set_input_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_rst_n}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {core_rst_n}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {core_rst_n}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[0]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[0]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[10]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[10]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[11]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[11]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[12]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[12]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[13]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[13]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[14]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[14]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[15]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[15]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[16]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[16]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[17]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[17]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[18]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[18]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[19]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[19]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[1]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[1]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[20]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[20]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[21]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[21]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[22]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[22]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[23]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[23]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[24]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[24]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[25]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[25]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[26]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[26]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[27]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[27]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[28]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[28]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[29]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[29]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[2]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[2]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[30]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[30]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[31]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[31]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[32]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[32]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[33]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[33]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[34]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[34]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[35]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[35]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[36]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[36]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[37]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[37]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[38]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[38]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[39]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[39]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[3]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[3]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[40]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[40]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[41]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[41]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[42]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[42]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[43]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[43]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[44]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[44]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[45]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[45]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[46]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[46]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[47]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[47]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[48]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[48]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[49]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[49]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[4]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[4]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[50]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[50]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[51]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[51]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[52]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[52]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[53]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[53]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[54]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[54]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[55]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[55]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[56]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[56]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[57]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[57]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[58]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[58]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[59]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[59]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[5]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[5]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[60]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[60]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[61]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[61]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[62]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[62]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[63]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[63]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[6]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[6]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[7]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[7]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[8]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[8]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[9]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tdata[9]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tlast}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tlast}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[0]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[0]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[10]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[10]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[11]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[11]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[12]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[12]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[13]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[13]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[14]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[14]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[15]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[15]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[16]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[16]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[17]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[17]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[18]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[18]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[19]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[19]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[1]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[1]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[20]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[20]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[21]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[21]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[22]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[22]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[23]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[23]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[24]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[24]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[25]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[25]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[26]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[26]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[27]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[27]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[28]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[28]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[29]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[29]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[2]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[2]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[30]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[30]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[31]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[31]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[32]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[32]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[33]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[33]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[34]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[34]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[35]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[35]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[36]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[36]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[37]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[37]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[3]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[3]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[4]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[4]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[5]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[5]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[6]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[6]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[7]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[7]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[8]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[8]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[9]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tuser[9]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tvalid}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tvalid}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[0]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[0]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[100]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[100]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[101]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[101]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[102]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[102]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[103]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[103]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[104]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[104]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[105]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[105]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[106]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[106]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[107]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[107]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[108]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[108]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[109]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[109]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[10]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[10]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[110]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[110]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[111]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[111]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[112]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[112]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[113]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[113]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[114]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[114]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[115]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[115]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[116]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[116]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[117]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[117]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[118]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[118]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[119]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[119]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[11]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[11]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[120]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[120]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[121]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[121]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[122]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[122]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[123]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[123]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[124]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[124]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[125]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[125]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[126]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[126]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[127]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[127]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[12]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[12]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[13]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[13]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[14]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[14]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[15]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[15]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[16]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[16]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[17]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[17]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[18]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[18]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[19]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[19]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[1]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[1]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[20]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[20]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[21]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[21]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[22]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[22]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[23]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[23]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[24]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[24]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[25]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[25]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[26]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[26]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[27]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[27]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[28]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[28]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[29]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[29]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[2]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[2]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[30]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[30]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[31]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[31]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[32]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[32]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[33]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[33]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[34]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[34]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[35]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[35]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[36]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[36]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[37]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[37]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[38]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[38]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[39]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[39]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[3]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[3]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[40]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[40]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[41]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[41]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[42]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[42]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[43]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[43]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[44]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[44]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[45]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[45]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[46]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[46]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[47]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[47]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[48]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[48]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[49]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[49]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[4]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[4]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[50]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[50]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[51]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[51]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[52]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[52]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[53]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[53]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[54]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[54]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[55]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[55]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[56]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[56]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[57]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[57]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[58]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[58]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[59]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[59]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[5]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[5]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[60]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[60]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[61]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[61]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[62]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[62]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[63]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[63]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[64]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[64]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[65]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[65]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[66]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[66]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[67]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[67]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[68]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[68]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[69]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[69]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[6]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[6]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[70]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[70]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[71]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[71]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[72]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[72]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[73]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[73]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[74]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[74]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[75]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[75]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[76]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[76]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[77]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[77]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[78]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[78]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[79]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[79]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[7]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[7]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[80]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[80]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[81]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[81]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[82]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[82]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[83]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[83]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[84]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[84]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[85]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[85]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[86]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[86]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[87]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[87]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[88]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[88]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[89]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[89]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[8]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[8]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[90]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[90]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[91]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[91]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[92]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[92]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[93]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[93]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[94]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[94]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[95]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[95]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[96]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[96]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[97]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[97]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[98]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[98]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[99]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[99]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[9]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tdata[9]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tlast}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tlast}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tuser[0]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tuser[0]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tuser[1]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tuser[1]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tuser[2]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tuser[2]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tuser[3]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tuser[3]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tuser[4]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tuser[4]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tvalid}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tvalid}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[0]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[0]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[100]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[100]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[101]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[101]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[102]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[102]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[103]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[103]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[104]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[104]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[105]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[105]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[106]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[106]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[107]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[107]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[108]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[108]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[109]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[109]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[10]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[10]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[110]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[110]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[111]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[111]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[112]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[112]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[113]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[113]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[114]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[114]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[115]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[115]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[116]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[116]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[117]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[117]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[118]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[118]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[119]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[119]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[11]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[11]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[120]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[120]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[121]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[121]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[122]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[122]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[123]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[123]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[124]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[124]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[125]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[125]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[126]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[126]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[127]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[127]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[12]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[12]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[13]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[13]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[14]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[14]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[15]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[15]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[16]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[16]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[17]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[17]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[18]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[18]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[19]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[19]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[1]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[1]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[20]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[20]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[21]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[21]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[22]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[22]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[23]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[23]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[24]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[24]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[25]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[25]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[26]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[26]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[27]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[27]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[28]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[28]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[29]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[29]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[2]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[2]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[30]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[30]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[31]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[31]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[32]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[32]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[33]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[33]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[34]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[34]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[35]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[35]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[36]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[36]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[37]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[37]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[38]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[38]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[39]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[39]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[3]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[3]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[40]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[40]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[41]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[41]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[42]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[42]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[43]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[43]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[44]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[44]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[45]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[45]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[46]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[46]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[47]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[47]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[48]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[48]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[49]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[49]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[4]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[4]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[50]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[50]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[51]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[51]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[52]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[52]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[53]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[53]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[54]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[54]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[55]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[55]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[56]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[56]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[57]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[57]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[58]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[58]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[59]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[59]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[5]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[5]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[60]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[60]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[61]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[61]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[62]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[62]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[63]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[63]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[64]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[64]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[65]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[65]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[66]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[66]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[67]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[67]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[68]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[68]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[69]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[69]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[6]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[6]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[70]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[70]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[71]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[71]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[72]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[72]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[73]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[73]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[74]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[74]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[75]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[75]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[76]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[76]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[77]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[77]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[78]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[78]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[79]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[79]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[7]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[7]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[80]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[80]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[81]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[81]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[82]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[82]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[83]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[83]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[84]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[84]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[85]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[85]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[86]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[86]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[87]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[87]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[88]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[88]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[89]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[89]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[8]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[8]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[90]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[90]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[91]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[91]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[92]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[92]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[93]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[93]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[94]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[94]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[95]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[95]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[96]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[96]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[97]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[97]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[98]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[98]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[99]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[99]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[9]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tdata[9]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tlast}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tlast}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tuser[0]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tuser[0]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tuser[1]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tuser[1]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tuser[2]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tuser[2]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tuser[3]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tuser[3]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tuser[4]}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tuser[4]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tvalid}]
+set_input_delay 3.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tvalid}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tready}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tready}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 2.800000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 2.800000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {test_mode}]
+set_input_delay 2.800000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {test_mode}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {test_mode}]
+set_input_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {test_mode}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[0]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[0]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[10]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[10]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[11]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[11]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[12]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[12]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[13]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[13]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[14]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[14]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[15]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[15]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[1]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[1]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[2]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[2]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[3]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[3]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[4]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[4]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[5]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[5]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[6]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[6]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[7]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[7]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[8]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[8]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[9]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_be[9]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[0]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[0]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[100]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[100]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[101]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[101]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[102]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[102]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[103]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[103]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[104]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[104]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[105]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[105]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[106]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[106]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[107]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[107]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[108]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[108]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[109]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[109]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[10]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[10]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[110]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[110]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[111]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[111]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[112]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[112]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[113]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[113]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[114]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[114]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[115]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[115]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[116]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[116]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[117]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[117]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[118]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[118]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[119]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[119]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[11]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[11]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[120]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[120]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[121]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[121]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[122]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[122]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[123]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[123]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[124]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[124]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[125]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[125]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[126]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[126]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[127]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[127]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[12]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[12]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[13]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[13]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[14]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[14]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[15]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[15]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[16]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[16]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[17]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[17]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[18]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[18]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[19]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[19]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[1]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[1]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[20]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[20]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[21]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[21]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[22]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[22]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[23]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[23]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[24]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[24]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[25]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[25]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[26]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[26]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[27]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[27]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[28]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[28]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[29]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[29]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[2]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[2]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[30]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[30]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[31]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[31]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[32]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[32]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[33]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[33]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[34]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[34]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[35]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[35]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[36]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[36]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[37]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[37]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[38]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[38]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[39]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[39]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[3]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[3]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[40]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[40]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[41]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[41]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[42]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[42]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[43]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[43]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[44]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[44]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[45]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[45]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[46]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[46]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[47]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[47]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[48]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[48]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[49]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[49]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[4]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[4]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[50]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[50]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[51]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[51]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[52]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[52]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[53]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[53]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[54]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[54]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[55]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[55]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[56]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[56]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[57]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[57]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[58]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[58]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[59]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[59]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[5]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[5]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[60]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[60]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[61]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[61]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[62]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[62]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[63]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[63]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[64]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[64]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[65]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[65]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[66]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[66]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[67]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[67]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[68]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[68]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[69]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[69]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[6]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[6]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[70]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[70]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[71]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[71]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[72]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[72]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[73]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[73]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[74]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[74]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[75]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[75]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[76]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[76]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[77]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[77]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[78]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[78]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[79]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[79]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[7]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[7]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[80]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[80]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[81]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[81]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[82]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[82]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[83]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[83]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[84]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[84]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[85]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[85]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[86]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[86]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[87]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[87]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[88]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[88]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[89]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[89]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[8]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[8]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[90]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[90]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[91]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[91]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[92]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[92]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[93]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[93]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[94]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[94]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[95]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[95]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[96]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[96]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[97]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[97]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[98]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[98]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[99]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[99]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[9]}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_data[9]}]
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_valid}]
+set_input_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_in_valid}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[0]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[0]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[10]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[10]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[11]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[11]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[12]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[12]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[13]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[13]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[14]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[14]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[15]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[15]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[16]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[16]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[17]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[17]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[18]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[18]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[19]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[19]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[1]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[1]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[20]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[20]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[21]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[21]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[22]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[22]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[23]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[23]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[24]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[24]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[25]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[25]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[26]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[26]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[27]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[27]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[28]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[28]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[29]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[29]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[2]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[2]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[30]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[30]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[31]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[31]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[3]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[3]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[4]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[4]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[5]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[5]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[6]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[6]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[7]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[7]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[8]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[8]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[9]}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_prdata[9]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pready}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pready}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pslverr}]
+set_output_delay 9.000000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {apb_pslverr}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tready}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {cur_tready}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tready}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {fwd_tready}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tready}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {ltr_tready}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[0]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[0]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[10]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[10]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[11]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[11]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[12]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[12]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[13]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[13]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[14]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[14]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[15]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[15]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[16]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[16]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[17]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[17]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[18]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[18]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[19]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[19]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[1]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[1]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[20]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[20]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[21]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[21]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[22]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[22]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[23]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[23]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[24]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[24]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[25]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[25]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[26]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[26]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[27]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[27]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[28]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[28]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[29]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[29]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[2]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[2]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[30]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[30]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[31]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[31]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[32]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[32]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[33]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[33]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[34]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[34]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[35]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[35]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[36]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[36]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[37]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[37]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[38]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[38]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[39]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[39]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[3]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[3]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[40]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[40]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[41]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[41]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[42]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[42]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[43]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[43]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[44]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[44]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[45]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[45]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[46]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[46]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[47]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[47]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[48]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[48]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[49]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[49]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[4]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[4]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[50]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[50]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[51]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[51]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[52]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[52]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[53]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[53]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[54]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[54]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[55]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[55]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[56]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[56]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[57]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[57]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[58]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[58]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[59]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[59]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[5]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[5]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[60]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[60]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[61]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[61]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[62]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[62]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[63]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[63]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[6]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[6]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[7]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[7]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[8]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[8]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[9]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tdata[9]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tlast}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tlast}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tuser[0]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tuser[0]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tuser[1]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tuser[1]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tvalid}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {out_tvalid}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 2.800000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.000000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 2.800000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.access_valid$_DFF_PP0_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[0]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[0]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[10]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[10]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[11]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[11]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[12]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[12]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[13]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[13]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[14]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[14]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[15]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[15]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[1]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[1]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[2]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[2]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[3]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[3]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[4]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[4]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[5]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[5]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[6]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[6]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[7]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[7]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[8]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[8]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[9]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_be[9]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[0]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[0]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[100]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[100]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[101]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[101]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[102]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[102]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[103]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[103]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[104]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[104]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[105]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[105]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[106]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[106]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[107]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[107]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[108]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[108]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[109]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[109]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[10]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[10]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[110]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[110]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[111]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[111]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[112]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[112]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[113]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[113]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[114]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[114]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[115]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[115]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[116]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[116]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[117]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[117]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[118]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[118]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[119]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[119]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[11]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[11]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[120]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[120]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[121]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[121]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[122]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[122]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[123]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[123]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[124]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[124]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[125]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[125]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[126]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[126]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[127]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[127]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[12]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[12]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[13]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[13]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[14]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[14]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[15]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[15]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[16]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[16]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[17]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[17]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[18]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[18]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[19]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[19]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[1]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[1]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[20]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[20]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[21]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[21]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[22]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[22]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[23]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[23]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[24]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[24]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[25]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[25]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[26]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[26]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[27]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[27]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[28]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[28]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[29]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[29]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[2]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[2]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[30]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[30]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[31]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[31]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[32]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[32]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[33]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[33]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[34]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[34]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[35]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[35]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[36]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[36]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[37]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[37]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[38]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[38]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[39]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[39]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[3]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[3]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[40]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[40]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[41]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[41]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[42]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[42]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[43]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[43]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[44]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[44]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[45]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[45]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[46]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[46]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[47]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[47]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[48]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[48]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[49]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[49]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[4]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[4]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[50]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[50]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[51]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[51]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[52]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[52]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[53]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[53]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[54]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[54]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[55]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[55]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[56]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[56]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[57]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[57]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[58]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[58]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[59]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[59]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[5]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[5]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[60]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[60]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[61]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[61]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[62]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[62]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[63]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[63]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[64]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[64]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[65]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[65]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[66]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[66]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[67]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[67]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[68]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[68]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[69]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[69]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[6]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[6]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[70]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[70]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[71]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[71]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[72]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[72]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[73]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[73]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[74]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[74]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[75]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[75]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[76]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[76]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[77]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[77]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[78]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[78]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[79]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[79]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[7]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[7]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[80]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[80]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[81]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[81]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[82]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[82]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[83]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[83]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[84]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[84]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[85]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[85]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[86]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[86]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[87]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[87]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[88]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[88]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[89]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[89]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[8]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[8]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[90]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[90]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[91]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[91]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[92]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[92]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[93]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[93]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[94]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[94]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[95]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[95]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[96]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[96]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[97]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[97]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[98]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[98]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[99]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[99]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[9]}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_data[9]}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_valid}]
+set_output_delay 3.500000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ltr_reader.aligned[8]$_DFF_P_/CLK}] [get_ports {xb_out_valid}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {apb_clk}]\
     -to [get_clocks {core_clk}] 7.042000
@@ -3263,206 +3263,206 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_apb_regs.programmed[99]$_DFFE_PP0P_}]\
            [get_cells {u_apb_regs.programmed[9]$_DFFE_PP1P_}]\
            [get_cells {u_apb_regs.settings_req$_DFFE_PP0P_}]\
-           [get_cells {u_apb_regs.shadow[0]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[100]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[101]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[102]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[103]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[104]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[105]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[106]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[107]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[108]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[109]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[10]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[110]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[111]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[112]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[113]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[114]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[115]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[116]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[117]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[118]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[119]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[11]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[120]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[121]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[122]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[123]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[124]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[125]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[126]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[127]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[128]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[129]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[12]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[130]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[131]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[132]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[133]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[134]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[135]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[136]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[137]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[138]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[139]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[13]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[140]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[141]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[142]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[143]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[144]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[145]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[146]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[147]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[148]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[149]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[14]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[150]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[151]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[152]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[153]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[154]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[155]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[156]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[157]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[158]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[159]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[15]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[160]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[161]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[162]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[163]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[164]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[165]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[166]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[167]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[168]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[169]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[16]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[170]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[171]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[172]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[173]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[174]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[175]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[176]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[177]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[178]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[179]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[17]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[180]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[181]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[182]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[183]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[184]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[185]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[186]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[187]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[188]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[189]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[18]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[190]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[191]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[192]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[193]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[194]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[195]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[196]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[197]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[198]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[199]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[19]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[1]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[20]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[21]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[22]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[23]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[24]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[25]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[26]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[27]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[28]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[29]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[2]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[30]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[31]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[32]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[33]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[34]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[35]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[36]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[37]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[38]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[39]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[3]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[40]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[41]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[42]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[43]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[44]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[45]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[46]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[47]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[48]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[49]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[4]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[50]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[51]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[52]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[53]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[54]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[55]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[56]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[57]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[58]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[59]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[5]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[60]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[61]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[62]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[63]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[64]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[65]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[66]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[67]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[68]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[69]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[6]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[70]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[71]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[72]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[73]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[74]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[75]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[76]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[77]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[78]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[79]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[7]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[80]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[81]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[82]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[83]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[84]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[85]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[86]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[87]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[88]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[89]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[8]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[90]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[91]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[92]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[93]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[94]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[95]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[96]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[97]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[98]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[99]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[9]$_DFFE_PP_}]\
+           [get_cells {u_apb_regs.shadow[0]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[100]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[101]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[102]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[103]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[104]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[105]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[106]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[107]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[108]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[109]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[10]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[110]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[111]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[112]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[113]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[114]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[115]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[116]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[117]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[118]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[119]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[11]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[120]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[121]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[122]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[123]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[124]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[125]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[126]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[127]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[128]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[129]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[12]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[130]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[131]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[132]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[133]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[134]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[135]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[136]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[137]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[138]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[139]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[13]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[140]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[141]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[142]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[143]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[144]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[145]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[146]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[147]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[148]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[149]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[14]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[150]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[151]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[152]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[153]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[154]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[155]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[156]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[157]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[158]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[159]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[15]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[160]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[161]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[162]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[163]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[164]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[165]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[166]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[167]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[168]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[169]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[16]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[170]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[171]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[172]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[173]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[174]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[175]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[176]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[177]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[178]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[179]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[17]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[180]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[181]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[182]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[183]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[184]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[185]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[186]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[187]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[188]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[189]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[18]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[190]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[191]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[192]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[193]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[194]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[195]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[196]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[197]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[198]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[199]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[19]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[1]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[20]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[21]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[22]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[23]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[24]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[25]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[26]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[27]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[28]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[29]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[2]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[30]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[31]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[32]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[33]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[34]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[35]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[36]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[37]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[38]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[39]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[3]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[40]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[41]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[42]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[43]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[44]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[45]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[46]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[47]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[48]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[49]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[4]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[50]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[51]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[52]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[53]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[54]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[55]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[56]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[57]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[58]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[59]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[5]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[60]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[61]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[62]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[63]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[64]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[65]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[66]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[67]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[68]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[69]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[6]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[70]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[71]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[72]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[73]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[74]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[75]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[76]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[77]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[78]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[79]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[7]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[80]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[81]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[82]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[83]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[84]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[85]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[86]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[87]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[88]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[89]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[8]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[90]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[91]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[92]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[93]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[94]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[95]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[96]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[97]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[98]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[99]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[9]$_DFF_P_}]\
            [get_cells {u_apb_regs.shadow_valid$_DFFE_PN0P_}]\
            [get_cells {u_apb_regs.u_ack_sync.first_stage$_DFF_PP0_}]\
            [get_cells {u_apb_regs.u_ack_sync.second_stage$_DFF_PP0_}]\
@@ -10985,206 +10985,206 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_apb_regs.programmed[99]$_DFFE_PP0P_}]\
            [get_cells {u_apb_regs.programmed[9]$_DFFE_PP1P_}]\
            [get_cells {u_apb_regs.settings_req$_DFFE_PP0P_}]\
-           [get_cells {u_apb_regs.shadow[0]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[100]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[101]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[102]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[103]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[104]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[105]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[106]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[107]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[108]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[109]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[10]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[110]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[111]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[112]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[113]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[114]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[115]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[116]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[117]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[118]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[119]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[11]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[120]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[121]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[122]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[123]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[124]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[125]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[126]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[127]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[128]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[129]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[12]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[130]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[131]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[132]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[133]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[134]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[135]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[136]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[137]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[138]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[139]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[13]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[140]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[141]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[142]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[143]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[144]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[145]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[146]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[147]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[148]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[149]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[14]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[150]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[151]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[152]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[153]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[154]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[155]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[156]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[157]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[158]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[159]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[15]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[160]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[161]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[162]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[163]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[164]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[165]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[166]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[167]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[168]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[169]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[16]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[170]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[171]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[172]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[173]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[174]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[175]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[176]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[177]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[178]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[179]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[17]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[180]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[181]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[182]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[183]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[184]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[185]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[186]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[187]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[188]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[189]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[18]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[190]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[191]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[192]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[193]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[194]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[195]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[196]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[197]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[198]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[199]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[19]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[1]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[20]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[21]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[22]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[23]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[24]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[25]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[26]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[27]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[28]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[29]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[2]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[30]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[31]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[32]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[33]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[34]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[35]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[36]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[37]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[38]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[39]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[3]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[40]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[41]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[42]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[43]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[44]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[45]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[46]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[47]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[48]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[49]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[4]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[50]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[51]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[52]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[53]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[54]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[55]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[56]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[57]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[58]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[59]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[5]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[60]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[61]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[62]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[63]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[64]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[65]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[66]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[67]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[68]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[69]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[6]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[70]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[71]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[72]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[73]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[74]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[75]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[76]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[77]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[78]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[79]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[7]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[80]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[81]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[82]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[83]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[84]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[85]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[86]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[87]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[88]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[89]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[8]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[90]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[91]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[92]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[93]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[94]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[95]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[96]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[97]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[98]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[99]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[9]$_DFFE_PP_}]\
+           [get_cells {u_apb_regs.shadow[0]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[100]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[101]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[102]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[103]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[104]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[105]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[106]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[107]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[108]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[109]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[10]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[110]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[111]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[112]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[113]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[114]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[115]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[116]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[117]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[118]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[119]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[11]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[120]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[121]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[122]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[123]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[124]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[125]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[126]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[127]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[128]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[129]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[12]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[130]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[131]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[132]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[133]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[134]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[135]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[136]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[137]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[138]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[139]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[13]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[140]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[141]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[142]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[143]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[144]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[145]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[146]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[147]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[148]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[149]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[14]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[150]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[151]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[152]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[153]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[154]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[155]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[156]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[157]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[158]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[159]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[15]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[160]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[161]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[162]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[163]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[164]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[165]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[166]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[167]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[168]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[169]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[16]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[170]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[171]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[172]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[173]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[174]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[175]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[176]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[177]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[178]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[179]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[17]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[180]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[181]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[182]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[183]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[184]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[185]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[186]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[187]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[188]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[189]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[18]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[190]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[191]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[192]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[193]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[194]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[195]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[196]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[197]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[198]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[199]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[19]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[1]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[20]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[21]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[22]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[23]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[24]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[25]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[26]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[27]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[28]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[29]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[2]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[30]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[31]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[32]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[33]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[34]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[35]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[36]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[37]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[38]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[39]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[3]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[40]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[41]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[42]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[43]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[44]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[45]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[46]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[47]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[48]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[49]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[4]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[50]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[51]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[52]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[53]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[54]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[55]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[56]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[57]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[58]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[59]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[5]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[60]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[61]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[62]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[63]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[64]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[65]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[66]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[67]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[68]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[69]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[6]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[70]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[71]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[72]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[73]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[74]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[75]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[76]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[77]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[78]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[79]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[7]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[80]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[81]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[82]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[83]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[84]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[85]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[86]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[87]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[88]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[89]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[8]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[90]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[91]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[92]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[93]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[94]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[95]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[96]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[97]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[98]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[99]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[9]$_DFF_P_}]\
            [get_cells {u_apb_regs.shadow_valid$_DFFE_PN0P_}]\
            [get_cells {u_apb_regs.u_ack_sync.first_stage$_DFF_PP0_}]\
            [get_cells {u_apb_regs.u_ack_sync.second_stage$_DFF_PP0_}]\
@@ -18714,206 +18714,206 @@ set_false_path -hold\
            [get_cells {u_apb_regs.programmed[99]$_DFFE_PP0P_}]\
            [get_cells {u_apb_regs.programmed[9]$_DFFE_PP1P_}]\
            [get_cells {u_apb_regs.settings_req$_DFFE_PP0P_}]\
-           [get_cells {u_apb_regs.shadow[0]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[100]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[101]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[102]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[103]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[104]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[105]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[106]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[107]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[108]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[109]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[10]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[110]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[111]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[112]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[113]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[114]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[115]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[116]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[117]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[118]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[119]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[11]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[120]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[121]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[122]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[123]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[124]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[125]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[126]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[127]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[128]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[129]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[12]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[130]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[131]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[132]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[133]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[134]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[135]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[136]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[137]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[138]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[139]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[13]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[140]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[141]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[142]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[143]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[144]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[145]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[146]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[147]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[148]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[149]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[14]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[150]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[151]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[152]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[153]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[154]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[155]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[156]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[157]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[158]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[159]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[15]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[160]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[161]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[162]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[163]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[164]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[165]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[166]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[167]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[168]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[169]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[16]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[170]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[171]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[172]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[173]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[174]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[175]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[176]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[177]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[178]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[179]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[17]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[180]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[181]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[182]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[183]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[184]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[185]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[186]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[187]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[188]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[189]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[18]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[190]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[191]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[192]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[193]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[194]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[195]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[196]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[197]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[198]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[199]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[19]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[1]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[20]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[21]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[22]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[23]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[24]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[25]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[26]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[27]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[28]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[29]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[2]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[30]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[31]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[32]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[33]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[34]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[35]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[36]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[37]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[38]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[39]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[3]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[40]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[41]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[42]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[43]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[44]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[45]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[46]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[47]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[48]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[49]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[4]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[50]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[51]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[52]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[53]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[54]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[55]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[56]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[57]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[58]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[59]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[5]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[60]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[61]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[62]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[63]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[64]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[65]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[66]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[67]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[68]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[69]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[6]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[70]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[71]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[72]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[73]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[74]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[75]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[76]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[77]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[78]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[79]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[7]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[80]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[81]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[82]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[83]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[84]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[85]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[86]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[87]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[88]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[89]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[8]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[90]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[91]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[92]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[93]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[94]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[95]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[96]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[97]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[98]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[99]$_DFFE_PP_}]\
-           [get_cells {u_apb_regs.shadow[9]$_DFFE_PP_}]\
+           [get_cells {u_apb_regs.shadow[0]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[100]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[101]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[102]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[103]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[104]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[105]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[106]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[107]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[108]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[109]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[10]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[110]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[111]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[112]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[113]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[114]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[115]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[116]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[117]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[118]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[119]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[11]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[120]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[121]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[122]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[123]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[124]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[125]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[126]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[127]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[128]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[129]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[12]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[130]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[131]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[132]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[133]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[134]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[135]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[136]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[137]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[138]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[139]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[13]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[140]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[141]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[142]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[143]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[144]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[145]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[146]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[147]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[148]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[149]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[14]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[150]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[151]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[152]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[153]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[154]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[155]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[156]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[157]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[158]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[159]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[15]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[160]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[161]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[162]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[163]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[164]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[165]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[166]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[167]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[168]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[169]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[16]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[170]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[171]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[172]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[173]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[174]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[175]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[176]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[177]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[178]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[179]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[17]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[180]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[181]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[182]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[183]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[184]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[185]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[186]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[187]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[188]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[189]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[18]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[190]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[191]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[192]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[193]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[194]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[195]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[196]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[197]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[198]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[199]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[19]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[1]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[20]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[21]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[22]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[23]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[24]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[25]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[26]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[27]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[28]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[29]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[2]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[30]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[31]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[32]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[33]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[34]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[35]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[36]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[37]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[38]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[39]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[3]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[40]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[41]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[42]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[43]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[44]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[45]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[46]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[47]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[48]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[49]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[4]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[50]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[51]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[52]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[53]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[54]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[55]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[56]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[57]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[58]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[59]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[5]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[60]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[61]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[62]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[63]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[64]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[65]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[66]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[67]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[68]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[69]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[6]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[70]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[71]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[72]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[73]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[74]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[75]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[76]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[77]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[78]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[79]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[7]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[80]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[81]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[82]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[83]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[84]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[85]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[86]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[87]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[88]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[89]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[8]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[90]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[91]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[92]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[93]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[94]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[95]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[96]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[97]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[98]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[99]$_DFF_P_}]\
+           [get_cells {u_apb_regs.shadow[9]$_DFF_P_}]\
            [get_cells {u_apb_regs.shadow_valid$_DFFE_PN0P_}]\
            [get_cells {u_apb_regs.u_ack_sync.first_stage$_DFF_PP0_}]\
            [get_cells {u_apb_regs.u_ack_sync.second_stage$_DFF_PP0_}]\
