@@ -263,3 +263,61 @@ covered by a run of the release 1.1 layout.
        before hold repair.
      - ``scan-sim`` on the final netlist, the sign-off run's placed-design
        check in CI, and the hold cells on scan data paths in ``make count``
+
+5 Release 1.2 review
+====================
+
+The plan of release 1.2, a clock structure designed from the floorplan and
+power by clock gating, was read against the requirements and the records of
+release 1.1. Its findings follow the numbering above.
+
+.. list-table:: Release 1.2 review
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The size-down would shrink the new drivers of the worst setup paths
+       back to its 0.45 ns estimate margin, where the global-route estimate
+       reads up to 0.42 ns more slack than sign-off, and the ECO repaired
+       setup only below 0 ns, so sign-off could read about +0.03 ns.
+     - serious
+     - The size-down margin is the measured estimate error plus the 0.3 ns
+       target (0.72 ns). The drivers are added in the ECO stage on the
+       routed layout, after the size-down, and the ECO repairs setup up to
+       0.3 ns.
+     - sign-off's worst setup in both modes, ``make report-stages`` on the
+       200 worst ``func`` paths, and ``make correlate`` on the release
+       layout
+   * - 26
+     - Splitting clock gates by fan-out would turn the 32 current-store bank
+       gates and the 16 fetch-store line gates into about 384 gates, whose
+       clock pins switch in every cycle, about 1 mW more against the idle
+       leaf buffers below the old gates.
+     - serious
+     - A gate is copied only for registers in another region that lie at
+       least 200 um from the rest, and drives its registers through a mid
+       and leaves of small cells. Each tree's clock power is read from the
+       workload's power at sign-off.
+     - the clock power of ``make count`` on the release layout, and the
+       clock power of each tree recorded in its run record
+   * - 27
+     - The levels target was counted from the root delay, while the count
+       script includes the root delay cells.
+     - minor
+     - Levels are counted below the root delay, which is at most three
+       cells.
+     - ``make count``: levels to every register less the root delay cells
+   * - 28
+     - The current store and the sequencer are driven by the lanes' hold
+       copy, and no hold copy sits in their region, so new enables could not
+       take a copy of their own region.
+     - minor
+     - A new enable that the stall freezes is driven from the hold copy that
+       drives its module today. The only new enables, of the APB gates, are
+       not frozen by the stall.
+     - ``make check-stall``

@@ -420,23 +420,74 @@ fed at the TopMetal1 pins.
 11 Clock tree, clock gating and scan
 ====================================
 
-Both clock pins are on the south edge. The IHP fanout limit of 8 applies to
-the tree too. The 16 SRAM clock pins are taken off the tree while it is built
-and hang on a tap of the register tree afterwards, through one buffer each in
-the pin channel. The SRAM inputs need 0.85 to 1.05 ns of hold at the slow
-corner and 0.35 to 0.40 ns at the fast one, far more than a flop's
-clock-to-output, and the SRAM read path has about a nanosecond of slack at the
-slow corner, so a lead helps both. The hold binds at the fast corner, where
-the tree is shortest, so each SRAM's tap is chosen there: the SRAM clock leads
-the earliest register of its inputs by 0.36 ns, which covers the macro's
-hold, the hold uncertainty, the 5% derate and the ECO's margin less a
-register's clock-to-output (0.30 ns), and the estimates' error. The taps are
-levels of the tree, so the lead comes out at 0.30 to 0.40 ns.
+Both clock pins are on the south edge. The ``core_clk`` tree is built by
+the project's own script from the floorplan and the placed clock gates, and
+the IHP fanout limit of 8 applies to every level. The registers lie in ten
+regions: the three strips of each SRAM column (pin channel A, the crossing
+channel and pin channel B), the lanes between the columns, and the current
+store, the sequencer and APB registers and the blend and output skid below
+them.
+
+.. table:: Levels of the ``core_clk`` tree
+
+   ======== ================================================ =====================
+   Level    Cell                                             Cells
+   ======== ================================================ =====================
+   root     root delay, then the root driver by the pin      up to 3 ``buf_2``,
+                                                             ``buf_16``
+   trunk    a hub for each group of regions at a third of    ``buf_8``, ``buf_16``
+            the way, then a driver for each region at two
+            thirds, on the path north and then east or west
+   tap      one for each region, at the centre of its sinks  ``buf_4`` to ``buf_16``
+   region   two levels of buffers at the centres of their    ``buf_2`` to ``buf_8``
+            clusters
+   gate     the clock gate at the centre of its registers,   ``sg13g2_slgcp_1``
+            or the branch buffer of ungated registers
+   mid      inverter near the gate, or a driver beside it    ``inv_2`` to ``inv_8``
+            and inverters at the centres of far leaves
+   leaf     inverter over at most 8 registers                ``inv_1`` to ``inv_4``
+   ======== ================================================ =====================
+
+Every register hangs exactly 9 cells below the root delay, so the stages are
+matched by construction. A gate whose registers need more than one mid, or
+whose leaves lie far apart, stands one level higher and takes a driver, so
+that its registers stay at 9 levels. The two levels above the registers are
+inverters, which switch with less internal power than buffers and keep the
+clock's sense in pairs. A gate whose registers lie in another region at
+least 200 um from the rest, as across an SRAM, gets a copy there for at
+least eight of them. The copy shares the gate's inputs, and the final
+netlist is proved equal to the synthesized one. Gates are not split to meet
+a fan-out, since a gate's clock pin switches in every cycle.
+
+Each driver's cell is the one of its level's list whose load over input
+capacitance comes nearest an effort of 10, with the wire counted at
+0.173 fF/um. The tree is then trimmed by cell size alone, from the trunk
+down to the leaves and twice over: each driver takes the smallest cell that
+brings the mean arrival of its registers within 15 ps of the best balance,
+towards the median arrival of its clock, and keeps the slow-corner slew at
+its loads within 0.21 ns (sign-off allows 150 ps at the typical corner).
+The trunk nets take the router's default rule, since at 142 MHz their wire
+delay is small against the drivers' and a wider rule would crowd Metal2 to
+Metal5 around the pins. The ``apb_clk`` tree is built by the same script as
+one region.
+
+The SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner and 0.35 to
+0.40 ns at the fast one, far more than a flop's clock-to-output, and the SRAM
+read path has about a nanosecond of slack at the slow corner, so a lead
+helps both. The hold binds at the fast corner, so the lead is aimed there:
+each SRAM clock should lead the earliest register of its inputs by 0.36 ns,
+which covers the macro's hold, the hold uncertainty, the 5% derate and the
+ECO's margin less a register's clock-to-output (0.30 ns), and the estimates'
+error. Each column has its own branch: a buffer in the pin channel for each
+SRAM, a branch driver at the column's centre, taken off the trunk at the
+latest point that gives the lead. The earliest point is a driver of its own
+beside the root driver, ahead of the root delay.
 
 The chip's tree is balanced to the block's reference arrival, and the port
-budgets and reset bounds count from it. Buffers between the clock pin and
-the root of the ``core_clk`` tree bring the mean register arrival to that of
-release 1.0.1 (1.69 ns at the slow corner on placement estimates).
+budgets and reset bounds count from it. Up to three buffers ahead of the
+root driver bring the mean register arrival to 1.76 ns at the slow corner
+on placement estimates, which puts the reference arrival within 0.1 ns of
+release 1.1's at both corners.
 
 Register banks are gated by the ``clock_gate`` wrapper around
 ``sg13g2_slgcp_1``, whose test enable is ``scan_en``. Every flop is a scan

@@ -1,0 +1,192 @@
+.. ----------------------------------------------------------------------------
+.. releases.rst  Release history of the tnr block
+.. ----------------------------------------------------------------------------
+
+=====================
+tnr release history
+=====================
+
+Each release is named by its commit, since the repository holds no tags.
+Every release builds from its own commit, and its run record in ``runs/``
+gives the sign-off run that made its figures.
+
+.. table:: Releases
+
+   ======= ======== ====== =====================================================
+   Release Commit   Run    Contents
+   ======= ======== ====== =====================================================
+   1.0     5fec115  r09    first signed-off layout, TM2.c open
+   1.0.1   a7fcc5b  r12    hold copies in their regions, planted faults
+   1.1     198446d  r17    extraction as sign-off, fewer hold cells, size-down
+   1.1.1   cf21298  r19    testbench closure, layout of release 1.1
+   1.2     RELEASE  RRUN   clock structure from the floorplan, APB clock gates
+   ======= ======== ====== =====================================================
+
+1 Release 1.2
+=============
+
+RELEASE12
+
+2 Release 1.1.1
+===============
+
+Release 1.1.1 is commit cf21298. It keeps the RTL, the outline and the
+layout of release 1.1 and closes the holes of the testbench that the
+records of release 1.1 listed. Run r19 built it from a clean checkout of
+that commit with ``make signoff SIGNOFF_ARGS=--release``: 30 checks passed,
+the rebuilt views equal the committed ones, the record matched 16 of 16
+figures, the planted faults were caught 24 of 24, and the DRC check failed
+on TM2.c alone, so the release verdict is SIGNOFF FAIL with that one open
+item, as for release 1.1. The layout is unchanged, and its figures from
+release 1.1 (run r17, section 3) stand. Run r18 ran the coverage,
+mutant, gate-level, macro and fault checks on the new testbench in the main
+tree. The records are ``runs/r19_release.rst`` and ``runs/signoff.csv``.
+
+.. table:: Testbench figures of release 1.1.1
+
+   ================================== ================ ============================ ======
+   Target                             Limit            Measured                     Run
+   ================================== ================ ============================ ======
+   testbench runs                     12, 40 s each    12, each under 3 s           r19
+   coverage (lines, branches)         90%              98.7%, 97.5%                 r19
+   mutants caught (all, control)      85%, 70%         30 of 30, 20 of 20           r19
+   planted faults caught              all              24 of 24                     r19
+   meetings aimed and counted         every one        25 of 25                     r19
+   cases proved unreachable           2                2, complete proofs           CI
+   resets runs at other phases        2 phases         4 of 4 runs pass             CI
+   ================================== ================ ============================ ======
+
+The testbench changed as follows.
+
+- Every window read is checked where it is performed. The testbench's
+  model of the SRAM macro has the kit model's ports and behaviour and
+  reports each access, and the testbench classifies every read by block,
+  scoring offset or fetch line and compares its data with the reference
+  model's samples at that word (specification, section 13.1). The check
+  runs in every run, and in the gate-level runs on both netlists.
+- The ``stalls`` run ends with holds that start while the read of fetch
+  line 7 waits in R0, with both feeds always valid, held until the writer
+  could reach the read's word, for odd blocks with the winner in each of
+  the four groups and for row ends with the winner in each window column,
+  in both references (16 cases). The planted fault of review finding 3, a
+  column released on the sequencer count, fails ``stalls`` at the
+  window-read check, and the review table names that run.
+- Every meeting of requests that the interface specification gives is
+  aimed at by one run, which counts it and fails if the count stays at
+  zero. The table of meetings, runs, counts and faults is in the
+  specification, section 13.2. 19 planted faults were added for them, 24 in
+  all.
+- The second skid entry and a stall at the settings load point are proved
+  unreachable on the RTL by the model checker (``make prove``, in CI), and
+  each proof fails on a patch that makes its case reachable
+  (``make prove-faults``).
+- The commit of the ``resets`` runs is timed from counted clock edges
+  after the reset pin falls. ``make bench-phases`` (in CI) runs both seeds
+  with ``apb_clk`` started at 0.08 and 0.71 of its period, against the 0.37
+  of the twelve runs, and each run reaches every meeting that it aims at.
+- The interface specification gives two APB meetings of its sections 6
+  and 6.1 their rows in the meeting table, counts the edge of a transfer
+  kept through an APB reset from the reset pin, and states the set that a
+  reload delivers after an APB reset during it.
+
+3 Release 1.1
+=============
+
+Release 1.1 is commit 198446d. It keeps the RTL, the outline, the pins, the
+SRAM placement and the hold-copy regions of release 1.0.1 and takes cells
+out of the layout. Run r17 built it from a clean checkout of that commit
+with ``make signoff SIGNOFF_ARGS=--release``: 30 checks passed, the planted
+faults were caught 5 of 5, and the DRC check failed on one density rule on
+TopMetal2, which the block leaves to the chip and which stays listed as
+open (README, section 3). A release run allows no open item, so the release
+verdict is SIGNOFF FAIL with that one item, as for release 1.0.1. Run r16,
+the whole sign-off without the release bars on the same layout, wrote
+``runs/signoff.csv`` and gave SIGNOFF OPEN with the lock check and the
+kit's extra DRC rules passed. Release 1.0.1 is commit a7fcc5b (run r12) and
+release 1.0 is commit 5fec115 (run r09); both still build from their
+commits. The repository holds no release tags.
+
+.. table:: Targets and results
+
+   ================================== ================ ============================ ======
+   Target                             Limit            Measured                     Run
+   ================================== ================ ============================ ======
+   core clock, slow corner with OCV   7.042 ns         setup slack +0.426 ns        r17
+   both modes, all corners            0 ns             setup +0.426, hold +0.068 ns r17
+   APB clock                          20 ns            met                          r17
+   throughput                         249 Msample/s    276.8 Msample/s              r17
+   planned size                       about 31,000     29,243 logic cells           r17
+   die area, frozen outline           2,866,803 um2    2,866,803 um2                r17
+   static IR drop per rail            3%               0.16% worst rail             r17
+   crossing-bus latency               2 cycles         2 flops, every bit           CI
+   ready to every enable              1 cycle          one stage, 391 enables       CI
+   hold copies in their regions       section 7        4 of 4, placed and final     CI
+   stall path setup, slow / fast      0 ns             +0.329 / +2.699 ns           r16
+   stall path hold, slow / fast       0 ns             +0.937 / +0.283 ns           r16
+   DRC, LVS, antennas                 none             TM2.c open, clean, 0         r17
+   metal density, Metal1 to TopMetal1 kit's rules      all met                      r17
+   timing models against the layout   20 ps            within 6 ps, resets judged   CI
+   coverage (lines, branches)         90%              98.7%, 97.5%                 r17
+   mutants caught (all, control)      85%, 70%         100%, 100%                   r17
+   planted faults caught              all              5 of 5                       r17
+   ================================== ================ ============================ ======
+
+3.1 Targets of release 1.1
+--------------------------
+
+The plan of release 1.1 set the targets below against release 1.0.1. Each
+figure comes from ``make count`` (``scripts/count_layout.tcl``) on the
+final layout with the sign-off run's parasitics and instance power, the same
+script on both layouts (r13 for release 1.0.1, r17 for release 1.1).
+
+.. table:: Release 1.1 against release 1.0.1
+
+   =============================== ================= ================= ================= ======
+   Target                          Release 1.0.1     Aim               Release 1.1       Met
+   =============================== ================= ================= ================= ======
+   hold cells                      2,779             at most 926       618               yes
+   power outside the SRAMs         60.72 mW          at most 54.65 mW  60.52 mW          no
+   port register skew, slow        0.419 ns          0.15 ns           0.205 ns          no
+   cell area without decap, tap,   823,825 um2       lower             802,186 um2       yes
+   fill
+   ``core_clk`` levels             13 to 16          fewer             14 to 17, 13 to   no
+                                                                       16 below the root
+   insertion spread, slow          0.545 ns          narrower          0.298 ns          yes
+   clock tree power                9.30 mW           lower             9.58 mW           no
+   reference arrival, slow         1.631/1.915 ns    within 0.1 ns     1.627/1.939 ns    yes
+   reference arrival, fast         0.666/0.800 ns    within 0.1 ns     0.687/0.845 ns    yes
+   smallest SRAM lead, fast        0.133 ns          covers the hold   0.298 ns          partly
+   SRAM-input hold cells           263               none              66                no
+   sign-off                        31 pass, TM2.c    the same          30 pass and lock  yes
+                                   open                                in r16, TM2.c
+                                                                       open
+   =============================== ================= ================= ================= ======
+
+The missed targets of release 1.1, with their best figures and limits, were
+listed in its README. Those that release 1.2 did not close are in the
+README again.
+
+3.2 Changes since release 1.0.1
+-------------------------------
+
+- Timing after routing, the ECO and the views use the extraction that
+  sign-off uses: the technology LEF's via resistances (the platform's wire
+  values gave a tenth of them) and one SPEF a corner with the capacitance
+  scaled by 1.12 and 0.88. ``make correlate`` compares the ECO's slack with
+  a sign-off run's on the 200 worst endpoints of each check, mode and
+  corner, and every repair margin is set from that measurement (r14).
+- Cells with setup slack beyond the global-route correlation are sized
+  down before detailed routing (about 2,200 cells).
+- Each synchronized reset reaches its registers through a buffer tree of 4
+  (core) or 3 (APB) levels behind the test bypass, in place of 3 to 10.
+- The scan chains are ordered again by clock leaf after the clock tree and
+  before hold repair: 3 hold cells on scan data, against 2,082.
+- The SRAM clock taps are aimed at the fast corner against the earliest
+  input register, and a buffer between the clock pin and the root holds the
+  mean register arrival at release 1.0.1's (r15).
+- ``make count`` and ``make report-clock`` give the layout's figures, and
+  ``make signoff`` runs the correlation and the count after the sign-off
+  run.
+- The integration notes give the clocks, reset arcs and model check of the
+  new views. The reference arrival there is read with sign-off's parasitics
+  and so reads later than the figures given for release 1.0.1.
