@@ -19,13 +19,20 @@ gives the sign-off run that made its figures.
    1.0.1   a7fcc5b  r12    hold copies in their regions, planted faults
    1.1     198446d  r17    extraction as sign-off, fewer hold cells, size-down
    1.1.1   cf21298  r19    testbench closure, layout of release 1.1
-   1.2     RELEASE  RRUN   clock structure from the floorplan, APB clock gates
+   1.2     a198801  r22    candidate: clock structure from the floorplan, APB
+                           clock gates; release run not yet done
    ======= ======== ====== =====================================================
 
 1 Release 1.2
 =============
 
-RELEASE12
+Release 1.2 designs the ``core_clk`` and ``apb_clk`` trees from the
+floorplan in the project's own scripts (specification, section 11), gates
+the clocks of the two idle APB register groups that the activity report of
+release 1.1.1 found (run r20), and gives the slowest stages of the worst
+setup paths stronger drivers in the ECO. Its candidate layout, commit
+a198801, gave SIGNOFF OPEN with TM2.c the only open item in run r22. The
+targets table and the open items are in the README.
 
 2 Release 1.1.1
 ===============

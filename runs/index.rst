@@ -38,6 +38,9 @@ tree. Cells count standard cells and SRAMs.
    r17    14334e2, release 1.1 at 198446d         release run     +0.426   0        +0.068   none       1 open 802,186     41,181
    r18    14334e2, testbench of 7e807ed           5 checks        n/a      n/a      n/a      n/a        n/a    n/a         n/a
    r19    14334e2, release 1.1.1 at cf21298       release run     +0.426   0        +0.068   none       1 open 802,186     41,181
+   r20    14334e2, release 1.1.1 at cf21298       4 checks        +0.426   0        +0.068   none       n/a    802,186     41,181
+   r21    69a4201, flows to 2e58f0e               4 checks        +0.541   0        +0.103   none       n/a    799,269     40,946
+   r22    69a4201, candidate 1.2 at a198801       sign-off OPEN   +0.541   0        +0.103   none       1 open 799,269     40,946
    ====== ======================================= =============== ======== ======== ======== ========== ====== =========== ========
 
 In r04 the hold figure is at the fast corner, and the overflow column counts
@@ -55,7 +58,8 @@ Records: ``r01_first_synthesis.rst`` (r01 and r02), ``r03_first_placement.rst``,
 ``r08_eco_hold.rst``, ``r09_release.rst``, ``r10_hold_copies.rst`` and
 ``r12_release.rst`` (r11 and r12), ``r13_baseline.rst``,
 ``r14_correlation.rst`` (its seven steps), ``r15_clock_tree.rst`` and
-``r17_release.rst`` (r16 and r17) and ``r19_release.rst`` (r18 and r19).
+``r17_release.rst`` (r16 and r17), ``r19_release.rst`` (r18 and r19),
+``r20_activity.rst`` and ``r22_record.rst`` (r21 and r22).
 The figures in ``signoff.csv`` were written by the sign-off command's
 ``--record`` in r16, on the layout of be87003, and compared in r17 and in
 r19, whose layout is the same. r18 ran the functional checks alone, on the
