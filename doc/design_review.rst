@@ -301,10 +301,12 @@ release 1.1. Its findings follow the numbering above.
      - serious
      - A gate is copied only for registers in another region that lie at
        least 200 um from the rest, and drives its registers through a mid
-       and leaves of small cells. Each tree's clock power is read from the
-       workload's power at sign-off.
-     - the clock power of ``make count`` on the release layout, and the
-       clock power of each tree recorded in its run record
+       and leaves of small cells. Each tree's clock power is estimated at
+       the tree stage with the workload's activity (``make tree-power``)
+       and read again from the workload's power at sign-off.
+     - the clock power of ``make count`` on the release layout (8.18 mW),
+       and the tree-stage estimates of the release 1.1.1 and 1.2 trees
+       against their routed figures in run record r23
    * - 27
      - The levels target was counted from the root delay, while the count
        script includes the root delay cells.

@@ -65,7 +65,7 @@ the same 5% to the models.
 
 The model writer leaves out every exception that ends on registers. Its
 reset arcs are therefore plain setup and hold checks against the clock edge
-at the registers, and they read up to 3.8 ns more slack than the block has.
+at the registers, and they read up to 3.9 ns more slack than the block has.
 ``make views`` sets these arcs from flat timing of the routed design, at
 each corner in its own session, from the same database and SPEF as the
 model. For every reset pin and every clock that the pin reaches, the setup
@@ -85,9 +85,9 @@ slacks that the model check (below) reads at the reset pins.
                                move     slack, flat and   move     slack, flat and
                                (ns)     model (ns)        (ns)     model (ns)
    ============== ============ ======== ================= ======== =================
-   ``core_rst_n`` ``core_clk`` +3.763   1.743 and 1.742   +1.602   3.183 and 3.182
-   ``core_rst_n`` ``apb_clk``  +2.477   1.643 and 1.642   +1.066   3.146 and 3.145
-   ``apb_rst_n``  ``apb_clk``  +0.966   9.560 and 9.560   +0.431   10.416 and 10.415
+   ``core_rst_n`` ``core_clk`` +3.869   1.658 and 1.658   +1.575   3.176 and 3.175
+   ``core_rst_n`` ``apb_clk``  +3.328   1.449 and 1.449   +1.358   3.090 and 3.090
+   ``apb_rst_n``  ``apb_clk``  +2.726   8.839 and 8.838   +1.102   10.121 and 10.120
    ============== ============ ======== ================= ======== =================
 
 The moved arcs hold the reference arrival of the port budgets as well,
@@ -112,8 +112,8 @@ current views are given below.
    Corner  Groups    Largest setup      Largest hold
            compared  difference (ps)    difference (ps)
    ======= ========= ================== ==================
-   slow    18        6                  5
-   fast    18        4                  4
+   slow    18        4                  3
+   fast    18        3                  2
    ======= ========= ================== ==================
 
 2 Pins
@@ -186,7 +186,8 @@ TopVia2 array at every crossing of one of its straps with a TopMetal1 strap
 of the same net. The IR run is fed at those crossings alone, which are 630
 points on VDD and 595 on VSS.
 
-The static drop measured in the release run is given in the README. The
+The static drop measured in each release run is given in the release
+history. The
 chip's own drop down to the TopMetal1 pins adds to it, so the chip's budget
 must leave room for both.
 
@@ -208,27 +209,31 @@ model check, with the 5% derates, early and late).
    Clock        func    shift   Insertion, slow   Insertion, fast   Reference, slow   Reference, fast
                 (ns)    (ns)    (ns)              (ns)              (ns)              (ns)
    ============ ======= ======= ================= ================= ================= =================
-   ``core_clk`` 7.042   20      0.819 to 2.212    0.391 to 0.954    1.721 to 2.052    0.729 to 0.875
-   ``apb_clk``  20      20      0.455 to 0.501    0.219 to 0.248    0.456 to 0.541    0.198 to 0.240
+   ``core_clk`` 7.042   20      0.804 to 2.088    0.403 to 0.915    1.773 to 2.054    0.738 to 0.854
+   ``apb_clk``  20      20      1.223 to 1.482    0.514 to 0.624    1.277 to 1.451    0.510 to 0.597
    ============ ======= ======= ================= ================= ================= =================
 
 The chip's tree is balanced to the reference arrival, so that the port
 budgets of section 6 hold as written. The insertion delay rises with the
 input transition at the clock pin, by 0.2 to 0.3 ns at the slow corner for
-a transition of 1.263 ns. The 16 SRAM clock pins hang on the ``core_clk``
-tree and lead the earliest register of their inputs by 0.30 to 0.40 ns at
-the fast corner, and they are the earliest sinks of the tree.
+a transition of 1.263 ns. The 16 SRAM clock pins hang on branches of the
+``core_clk`` tree that leave it ahead of the register tree's root delay, so
+they are its earliest sinks. Each SRAM's clock leads the earliest register
+of its inputs by 0.331 to 0.370 ns at the fast corner (0.899 to 0.926 ns at
+the slow one), with sign-off's parasitics (``make report-clock``).
 
-From release 1.1 on, the views are written with the parasitics that
-sign-off uses: one extraction with the technology LEF's via resistances,
-its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
-The reference arrivals above are therefore later than those stated for
-release 1.0.1 (1.625 to 1.911 ns slow, 0.688 to 0.819 ns fast), which came
-from one unscaled extraction with the platform's lower via resistances.
-Measured the same way on both layouts, with sign-off's own parasitics, the
-reference arrival of release 1.1 lies within 0.05 ns of release 1.0.1's at
-both corners (run records r13 and r16). A chip tree balanced to release
-1.0.1's views should be balanced again to these.
+Release 1.2 builds both trees with the project's own script (specification,
+section 11). The ``core_clk`` reference arrival lies within 0.06 ns of
+release 1.1's at both corners (1.721 to 2.052 ns slow and 0.729 to 0.875 ns
+fast, measured the same way), so a chip tree balanced to release 1.1 needs
+no change for ``core_clk``. ``apb_clk`` now reaches each of its registers
+through nine cells of the same structure, and its reference arrival moved
+from 0.456 to 0.541 ns to 1.277 to 1.451 ns at the slow corner and from
+0.198 to 0.240 ns to 0.510 to 0.597 ns at the fast one. A chip tree
+balanced to an earlier release must be balanced again for ``apb_clk``.
+The models and SPEF views are written with sign-off's own extraction: one
+extraction with the technology LEF's via resistances, its capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast one.
 
 5 Resets
 ========
@@ -368,23 +373,24 @@ it, so the SRAMs have no test access from the chip.
 The block's GDS holds metal fill on Metal1 to TopMetal1, laid with the
 layout's fill rules after the ECO stage. The fill is kept off the SRAMs on
 Metal1 to Metal4 and stays inside the core, out of the die margin. Decap
-cells fill the rows and bring Activ to the kit's minimum. TopMetal2 is empty, so the chip must fill it to its global
-minimum of 25%. The table gives the kit's global density limits and the
-block's density as measured on ``tnr.gds`` by the kit's density deck.
+cells fill the rows and bring Activ to the kit's minimum. TopMetal2 is
+empty, so the chip must fill it to its global minimum of 25%. The table gives the kit's global density limits and the
+block's density as measured on the release 1.2 layout by the kit's density
+deck in sign-off's DRC check (run r23).
 
 .. table:: Density per layer
 
    ============ =========== =========== ==========
    Layer        Minimum (%) Maximum (%) Block (%)
    ============ =========== =========== ==========
-   Activ        35          55          38.59
-   GatPoly      15          none        24.25
-   Metal1       35          60          40.89
-   Metal2       35          60          37.83
-   Metal3       35          60          36.15
-   Metal4       35          60          43.16
-   Metal5       35          60          46.39
-   TopMetal1    25          70          37.73
+   Activ        35          55          38.61
+   GatPoly      15          none        24.40
+   Metal1       35          60          40.96
+   Metal2       35          60          37.62
+   Metal3       35          60          35.92
+   Metal4       35          60          42.65
+   Metal5       35          60          46.44
+   TopMetal1    25          70          37.77
    TopMetal2    25          70          0.00
    ============ =========== =========== ==========
 
@@ -401,13 +407,13 @@ ports shares them equally among those ports.
    ============================== ==================== ========================
    Pins                           Keyword              Area (um2)
    ============================== ==================== ========================
-   inputs, 574                    ``ANTENNAGATEAREA``  0.1092 to 1.9344
-   outputs, 256                   ``ANTENNADIFFAREA``  0.6324 to 0.7086
+   inputs, 574                    ``ANTENNAGATEAREA``  0.1092 to 1.664
+   outputs, 256                   ``ANTENNADIFFAREA``  0.6772 to 0.7086
    unused inputs, 8               ``ANTENNAGATEAREA``  0
    ``apb_prdata[15,23,31]``       ``ANTENNADIFFAREA``  0.0997 each
    ============================== ==================== ========================
 
-The largest gate areas are on ``core_clk`` (1.9344 um2) and ``apb_clk``
+The largest gate areas are on ``core_clk`` (1.664 um2) and ``scan_en``
 (1.4508 um2). The three tied outputs share one ``sg13g2_tielo``, whose
 0.2992 um2 of diffusion is split among them, and the gate of the one
 inverter on that net gives each of them 0.0806 um2 of gate area too. Every

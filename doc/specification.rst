@@ -490,8 +490,11 @@ on placement estimates, which puts the reference arrival within 0.1 ns of
 release 1.1's at both corners.
 
 Register banks are gated by the ``clock_gate`` wrapper around
-``sg13g2_slgcp_1``, whose test enable is ``scan_en``. Every flop is a scan
-flop. There are nine chains, eight on ``core_clk`` and one on ``apb_clk``, so
+``sg13g2_slgcp_1``, whose test enable is ``scan_en``. On ``apb_clk`` the
+programmable registers run only on an APB write and during the APB reset,
+and the shadow only on a commit, since in the workload run their clocks
+ran in every cycle while their data changed in almost none. Every flop is
+a scan flop. There are nine chains, eight on ``core_clk`` and one on ``apb_clk``, so
 that no chain mixes clocks. Flops are swapped after the floorplan and
 stitched by location after global placement. Once the clock tree is built the
 chains are stitched again by clock leaf. Neighbours in a chain share a leaf
