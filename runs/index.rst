@@ -41,6 +41,7 @@ tree. Cells count standard cells and SRAMs.
    r20    14334e2, release 1.1.1 at cf21298       4 checks        +0.426   0        +0.068   none       n/a    802,186     41,181
    r21    69a4201, flows to 2e58f0e               4 checks        +0.541   0        +0.103   none       n/a    799,269     40,946
    r22    69a4201, candidate 1.2 at a198801       sign-off OPEN   +0.541   0        +0.103   none       1 open 799,269     40,946
+   r23    69a4201, candidate 1.2 at a198801       5 checks        +0.541   0        +0.103   none       1 open 799,269     40,946
    ====== ======================================= =============== ======== ======== ======== ========== ====== =========== ========
 
 In r04 the hold figure is at the fast corner, and the overflow column counts
