@@ -19,20 +19,58 @@ gives the sign-off run that made its figures.
    1.0.1   a7fcc5b  r12    hold copies in their regions, planted faults
    1.1     198446d  r17    extraction as sign-off, fewer hold cells, size-down
    1.1.1   cf21298  r19    testbench closure, layout of release 1.1
-   1.2     a198801  r22    candidate: clock structure from the floorplan, APB
-                           clock gates; release run not yet done
+   1.2     bbed9f9  r24    clock structure from the floorplan, APB clock gates,
+                           layout of a198801 (recorded in r22)
    ======= ======== ====== =====================================================
 
 1 Release 1.2
 =============
 
-Release 1.2 designs the ``core_clk`` and ``apb_clk`` trees from the
-floorplan in the project's own scripts (specification, section 11), gates
-the clocks of the two idle APB register groups that the activity report of
-release 1.1.1 found (run r20), and gives the slowest stages of the worst
-setup paths stronger drivers in the ECO. Its candidate layout, commit
-a198801, gave SIGNOFF OPEN with TM2.c the only open item in run r22. The
-targets table and the open items are in the README.
+Release 1.2 is commit bbed9f9. It designs the ``core_clk`` and ``apb_clk``
+trees from the floorplan in the project's own scripts (specification,
+section 11), gates the clocks of the two idle APB register groups that the
+activity report of release 1.1.1 found (run r20), and gives the slowest
+stages of the worst setup paths stronger drivers in the ECO. Its layout is
+that of commit a198801, whose record run r22 (``make signoff
+SIGNOFF_ARGS=--record``) gave SIGNOFF OPEN with TM2.c the only open item
+and wrote ``runs/signoff.csv``. Run r24 built it from a clean checkout of
+bbed9f9 with ``make signoff SIGNOFF_ARGS=--release``: 31 checks passed,
+the rebuilt views equal the committed ones, the record matched 16 of 16
+figures, the planted faults were caught 24 of 24, and the DRC check failed
+on TM2.c alone, so the release verdict is SIGNOFF FAIL with that one open
+item. The targets table and the open items are in the README, and the
+records are ``runs/r22_record.rst``, ``runs/r23_tree_power.rst`` and
+``runs/r24_release.rst``.
+
+.. table:: Targets and results of release 1.2
+
+   ================================== ================ ============================ ======
+   Target                             Limit            Measured                     Run
+   ================================== ================ ============================ ======
+   core clock, slow corner with OCV   7.042 ns         setup slack +0.672 ns        r24
+   both modes, all corners            0 ns             setup +0.541, hold +0.103 ns r24
+   APB clock                          20 ns            met                          r24
+   throughput                         249 Msample/s    276.8 Msample/s              r24
+   planned size                       about 31,000     28,981 logic cells           r24
+   static IR drop per rail            3%               0.124% worst rail            r24
+   stall path setup, slow / fast      0 ns             +1.121 / +3.177 ns           r23
+   stall path hold, slow / fast       0 ns             +0.491 / +0.137 ns           r23
+   DRC, LVS, antennas                 none             TM2.c open, clean, 0         r24
+   timing models against the layout   20 ps            within 4 ps, resets judged   r23
+   coverage (lines, branches)         90%              98.651%, 97.468%             r24
+   mutants caught (all, control)      85%, 70%         100%, 100%                   r24
+   planted faults caught              all              24 of 24                     r24
+   ================================== ================ ============================ ======
+
+The layout as placed and as routed, drawn by ``make pictures`` from the
+release layout, shows the eight SRAMs in their two columns, the standard
+cells between and below them, and the TopMetal1 supply straps:
+
+.. image:: images/tnr_placed.png
+   :width: 600
+
+.. image:: images/tnr_routed.png
+   :width: 600
 
 2 Release 1.1.1
 ===============
@@ -105,7 +143,7 @@ out of the layout. Run r17 built it from a clean checkout of that commit
 with ``make signoff SIGNOFF_ARGS=--release``: 30 checks passed, the planted
 faults were caught 5 of 5, and the DRC check failed on one density rule on
 TopMetal2, which the block leaves to the chip and which stays listed as
-open (README, section 3). A release run allows no open item, so the release
+open (its README, section 3). A release run allows no open item, so the release
 verdict is SIGNOFF FAIL with that one item, as for release 1.0.1. Run r16,
 the whole sign-off without the release bars on the same layout, wrote
 ``runs/signoff.csv`` and gave SIGNOFF OPEN with the lock check and the

@@ -42,6 +42,7 @@ tree. Cells count standard cells and SRAMs.
    r21    69a4201, flows to 2e58f0e               4 checks        +0.541   0        +0.103   none       n/a    799,269     40,946
    r22    69a4201, candidate 1.2 at a198801       sign-off OPEN   +0.541   0        +0.103   none       1 open 799,269     40,946
    r23    69a4201, candidate 1.2 at a198801       5 checks        +0.541   0        +0.103   none       1 open 799,269     40,946
+   r24    69a4201, release 1.2 at bbed9f9         release run     +0.541   0        +0.103   none       1 open 799,269     40,946
    ====== ======================================= =============== ======== ======== ======== ========== ====== =========== ========
 
 In r04 the hold figure is at the fast corner, and the overflow column counts
@@ -60,10 +61,12 @@ Records: ``r01_first_synthesis.rst`` (r01 and r02), ``r03_first_placement.rst``,
 ``r12_release.rst`` (r11 and r12), ``r13_baseline.rst``,
 ``r14_correlation.rst`` (its seven steps), ``r15_clock_tree.rst`` and
 ``r17_release.rst`` (r16 and r17), ``r19_release.rst`` (r18 and r19),
-``r20_activity.rst`` and ``r22_record.rst`` (r21 and r22).
+``r20_activity.rst``, ``r22_record.rst`` (r21 and r22),
+``r23_tree_power.rst`` and ``r24_release.rst``.
 The figures in ``signoff.csv`` were written by the sign-off command's
-``--record`` in r16, on the layout of be87003, and compared in r17 and in
-r19, whose layout is the same. r18 ran the functional checks alone, on the
+``--record`` in r22, on the layout of a198801, and compared in r24, whose
+layout is the same. Before release 1.2 they came from r16, on the layout
+of be87003, and were compared in r17 and r19. r18 ran the functional checks alone, on the
 testbench of release 1.1.1. From r13 on the figures come from sign-off
 runs of the named checks, and r14's are those of its last step.
 
@@ -87,4 +90,10 @@ commit alone.
                               (lock not applicable in the clone), faults 5 of 5,
                               and TM2.c is open (r16 without ``--release``:
                               SIGNOFF OPEN, lock passed)
+   1.1.1   cf21298  r19       SIGNOFF FAIL with ``--release``: 30 checks passed
+                              (lock not applicable in the clone), faults 24 of
+                              24, and TM2.c is open
+   1.2     bbed9f9  r24       SIGNOFF FAIL with ``--release``: 31 checks passed,
+                              faults 24 of 24, and TM2.c is open (r22 without
+                              ``--release``: SIGNOFF OPEN)
    ======= ======== ========= ====================================================

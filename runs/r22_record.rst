@@ -37,6 +37,7 @@ release 1.1.1 figure.
 2 Not run
 =========
 
-The release run from a clean checkout of the release commit was not run.
-Each tree's clock power was read from the routed layout, not estimated at
-the tree stage.
+The release run from a clean checkout of the release commit was not part
+of r22; it is r24. Each tree of r21 had its clock power read from the
+routed layout, not estimated at the tree stage; the estimate of r23 came
+later and covers the trees of releases 1.1.1 and 1.2 alone.
