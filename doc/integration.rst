@@ -223,10 +223,9 @@ of its inputs by 0.331 to 0.370 ns at the fast corner (0.899 to 0.926 ns at
 the slow one), with sign-off's parasitics (``make report-clock``).
 
 Release 1.2 builds both trees with the project's own script (specification,
-section 11). The ``core_clk`` reference arrival lies within 0.06 ns of
-release 1.1's at both corners (1.721 to 2.052 ns slow and 0.729 to 0.875 ns
-fast, measured the same way), so a chip tree balanced to release 1.1 needs
-no change for ``core_clk``. ``apb_clk`` now reaches each of its registers
+section 11). The ``core_clk`` reference arrival moved by at most 0.052 ns
+from release 1.1's at both corners (1.721 to 2.052 ns slow and 0.729 to
+0.875 ns fast, measured the same way). ``apb_clk`` now reaches each of its registers
 through nine cells of the same structure, and its reference arrival moved
 from 0.456 to 0.541 ns to 1.277 to 1.451 ns at the slow corner and from
 0.198 to 0.240 ns to 0.510 to 0.597 ns at the fast one. A chip tree
