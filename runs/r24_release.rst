@@ -85,9 +85,14 @@ The figures below are those of r24's sign-off run, its count, and
 
 Every figure equals the record run r22 on the same layout.
 
-3 Not run
-=========
+3 Other releases and items not run
+==================================
 
-The kit's extra DRC rules are not run by a release of this size. Releases
-1.1, 1.0.1 and 1.0 were not built again for this release. Release 1.1.1
-was built from a clean clone of cf21298 as this release's baseline (r20).
+The kit's extra DRC rules are not run by a release of this size.
+
+Release 1.1.1 was built from a clean clone of cf21298 as this release's
+baseline (r20). Releases 1.1 (198446d), 1.0.1 (a7fcc5b) and 1.0 (5fec115)
+were built again from clean clones of their commits with ``make final
+views`` at four threads, in 2 to 2.5 minutes each, and sign-off's rebuilt
+check found the views of each equal to those committed at its commit (5
+of 5 each). Their whole sign-off runs were not repeated.
