@@ -465,7 +465,8 @@ $(FLOW_DIR)/images/8_detail_place.png: $(FLOW_DIR)/8_detail_place.odb flow/save_
 # Checks of the final files
 # ----------------------------------------------------------------------------
 
-.PHONY: check-xbus check-stall report-stall check-routed report-clock report-stages report-stages-faults
+.PHONY: check-xbus check-stall report-stall check-routed report-clock report-stages report-stages-faults \
+        report-gates report-gates-faults
 
 CHECK_DIR        ?= build/checks
 CHECK_NETLIST    ?= $(FINAL_DIR)/tnr.v
@@ -527,6 +528,30 @@ report-stages-faults: scripts/report_stages.tcl
 	grep -q 'is over 0.050 ns' $(CHECK_DIR)/stages_fault/stages.log || \
 	  { echo "report-stages-faults: report-stages failed, but not on the limit"; exit 1; }; \
 	echo "report-stages-faults: report-stages failed with a limit of 0.05 ns"
+
+# Setup slack of every clock gate's enable in mode func at the slow corner,
+# with a sign-off run's SPEF, the stall's enables apart. Fails below the
+# limit, and must fail with a limit that no enable meets.
+GATES_SIGNOFF_RUN ?= build/signoff/$(DESIGN_NAME)
+GATES_STAGE       ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
+GATES_LIMIT       ?= 0
+
+report-gates: scripts/report_gate_enables.tcl
+	mkdir -p $(CHECK_DIR)
+	GATES_STAGE=$(GATES_STAGE) GATES_SPEF=$(GATES_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+	  GATES_LIMIT=$(GATES_LIMIT) GATES_OUT=$(CHECK_DIR)/gate_enables.txt \
+	  $(PNR_RUN) scripts/report_gate_enables.tcl 2>&1 | tee $(CHECK_DIR)/gate_enables.log | \
+	  grep -e '^report_gates' -e '^Error'
+	head -n 12 $(CHECK_DIR)/gate_enables.txt
+
+report-gates-faults: scripts/report_gate_enables.tcl
+	if $(MAKE) --no-print-directory report-gates GATES_LIMIT=10 CHECK_DIR=$(CHECK_DIR)/gates_fault \
+	     > $(CHECK_DIR)_gates_fault.log 2>&1; then \
+	  echo "report-gates-faults: report-gates passed with a limit of 10 ns"; exit 1; \
+	fi; \
+	grep -q 'is below 10.000 ns' $(CHECK_DIR)/gates_fault/gate_enables.log || \
+	  { echo "report-gates-faults: report-gates failed, but not on the limit"; exit 1; }; \
+	echo "report-gates-faults: report-gates failed with a limit of 10 ns"
 
 # Levels, insertion, reference arrival, port registers, SRAM leads and the
 # four SRAM paths of the ECO's layout, with a sign-off run's SPEF files, one

@@ -2,9 +2,9 @@
 .. r23_tree_power.rst  Tree-stage clock power and the release 1.2 reports
 .. ----------------------------------------------------------------------------
 
-======================================================
+=======================================================
 r23: tree-stage clock power and the release 1.2 reports
-======================================================
+=======================================================
 
 1 Runs
 ======
@@ -103,7 +103,55 @@ slow corner and within 3 and 2 ps at the fast one, in 18 port groups, and
 each of the seven planted model faults failed the check. The integration
 notes carry these figures.
 
-4 TM2.c
+4 Enable paths and SRAM paths
+==============================
+
+``make report-gates`` times the enable of every clock gate in mode ``func``
+at the slow corner with a sign-off run's SPEF, and gives apart the worst
+path from one of the four hold copies, which is the stall path into that
+gate. The same script ran on release 1.1.1's final layout with r20's SPEF
+(before) and on release 1.2's with r23's (after).
+
+.. table:: Clock gate enables, slow corner
+
+   ==================================== ====================== ======================
+   Figure                               Release 1.1.1 (r20)    Release 1.2 (r23)
+   ==================================== ====================== ======================
+   clock gates                          143                    181
+   worst enable slack                   +0.422 ns              +0.823 ns
+                                        (``u_cur_store``       (``u_fwd_writer``
+                                        sideband gate)         address gate)
+   median enable slack                  +2.234 ns              +2.817 ns
+   gates reached from the hold copies   97                     101
+   worst stall path into a gate         +0.753 ns              +1.782 ns
+                                        (``u_ltr_fetch`` line  (``u_fwd_reader``
+                                        gate)                  finish gate)
+   ==================================== ====================== ======================
+
+The 38 new gates are the 36 copies of far gates and the two APB gates. The
+APB enables are not frozen by the stall. ``make report-gates-faults`` sets a
+limit of 10 ns, which no enable meets, and the report failed on it.
+
+``make report-clock`` gives the four SRAM paths of every SRAM, and the
+table gives the worst over the eight SRAMs, on each layout with its own
+sign-off SPEF (r20 before, r23 after).
+
+.. table:: Worst SRAM paths, setup slack in ns
+
+   ============================ ============== ============== ============== ==============
+   Path                         1.1.1 slow     1.2 slow       1.1.1 fast     1.2 fast
+   ============================ ============== ============== ============== ==============
+   enables into the SRAM        +1.479         +1.120         +4.893         +4.685
+   read address                 +3.841         +3.516         +5.699         +5.599
+   write data                   +3.909         +3.880         +5.686         +5.664
+   read data out of the SRAM    +1.209         +1.724         +4.821         +4.951
+   input hold, after the ECO    +0.205         +0.383         +0.056         +0.090
+   ============================ ============== ============== ============== ==============
+
+The larger SRAM lead of release 1.2 costs the inputs' setup 0.36 ns and
+gives the read data 0.52 ns at the slow corner, where the read data binds.
+
+5 TM2.c
 =======
 
 The DRC check of sign-off 1.6d read the global densities below on the
@@ -116,7 +164,7 @@ final GDS and failed TM2.c again, with TopMetal2 at 0%. The item stays in
    TopMetal1  Density % = 37.77%  [Min = 25.00%,  Max = 70.00%]
    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
 
-5 Not run
+6 Not run
 =========
 
 The other candidate trees of r21 were not rebuilt, so their estimates are
