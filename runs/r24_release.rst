@@ -85,7 +85,43 @@ The figures below are those of r24's sign-off run, its count, and
 
 Every figure equals the record run r22 on the same layout.
 
-3 Other releases and items not run
+3 Activity after the gating
+===========================
+
+``make activity`` read r24's run again, the report of step one on the
+release layout, in the same workload run as r20's report on release 1.1.1.
+The whole report is ``r24_activity.txt``, written by
+``scripts/activity_report.py``. It finds no candidate left.
+
+.. table:: The gated APB groups, r20 against r24
+
+   ===================================== ======= ====== ====== ==========
+   Group                                 Release Regs   Runs   Power (mW)
+   ===================================== ======= ====== ====== ==========
+   ``u_apb_regs.shadow``                 1.1.1   200    1.000  0.468
+   ``u_apb_regs.programmed``             1.1.1   200    1.000  0.466
+   ``u_apb_regs.u_shadow_gate``          1.2     200    0.000  0.001
+   ``u_apb_regs.u_programmed_gate``      1.2     200    0.001  0.001
+   ===================================== ======= ====== ====== ==========
+
+.. table:: Power rows of the report, r20 against r24
+
+   ====================================== ============ ============
+   Row                                    r20 (mW)     r24 (mW)
+   ====================================== ============ ============
+   register groups                        40.955       38.975
+   shared clock tree                      3.313        2.635
+   SRAMs and their clock buffers          44.001       44.275
+   physical cells                         0.064        0.064
+   rest of the logic                      16.129       16.145
+   total, equal to the power table        104.461      102.094
+   ====================================== ============ ============
+
+The SRAMs' own branches take 0.337 mW in 13 cells against 0.062 mW in
+release 1.1.1, since each column now has its own branch from beside the
+root driver. The register groups lost 1.98 mW and the shared tree 0.68 mW.
+
+4 Other releases and items not run
 ==================================
 
 The kit's extra DRC rules are not run by a release of this size.
