@@ -48,6 +48,7 @@ export OCV_DERATE       = 0.05
 # ----------------------------------------------------------------------------
 
 export CLOCK_GATE_CELL  = sg13g2_slgcp_1
+export REVISION_CELL_PATTERN = *u_revision*
 export BUFFER_CELLS     = sg13g2_buf_*
 
 # Scan flops are swapped in after the floorplan, never mapped directly
@@ -60,9 +61,13 @@ export DONT_USE_CELLS   = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
 
 # Height over width gives an outline of 1.6:1, wider east to west. The
 # side margins leave room for wires that pass the SRAM columns outside.
+# The core was sized for 53 % utilization at RTL freeze and is held at that
+# size in sites and rows, so that a change of the netlist keeps the outline.
 export PLACE_SITE        = CoreSite
 export CORE_UTILIZATION  = 53
 export CORE_ASPECT_RATIO = 0.625
+export CORE_SITES        = 4391
+export CORE_ROWS         = 349
 export CORE_MARGIN       = 19.2 7.56
 
 export TRACK_PITCH_X     = 0.48
