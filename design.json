@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/revision_cells.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/xbus_pipe.sv",
     "rtl/apb_regs.sv",

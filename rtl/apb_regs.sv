@@ -37,7 +37,17 @@ module apb_regs
   localparam logic [3:0] LTR_WEIGHT_INDEX = 4'd8;
   localparam logic [3:0] LAST_INDEX       = 4'd11;
 
-  localparam logic [31:0] ID_VALUE = 32'h544E_5201;
+  localparam logic [23:0] ID_PRODUCT  = 24'h544E_52;
+  localparam logic [7:0]  ID_REVISION = 8'h01;
+
+  // Revision byte from tie cells, so that metal alone can change it
+  logic [7:0] revision;
+
+  revision_cells #(
+    .VALUE (ID_REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   // --------------------------------------------------------------------------
   // Status from the core domain
@@ -236,7 +246,7 @@ module apb_regs
   always_comb begin
     read_value = '0;
     case (access_index)
-      ID_INDEX:      read_value = ID_VALUE;
+      ID_INDEX:      read_value = {ID_PRODUCT, revision};
       STATUS_INDEX:  read_value = {28'd0, framing_synced, busy};
       NOISE_K_INDEX: read_value = {24'd0, programmed.noise_k};
       default: begin
