@@ -38,6 +38,21 @@ if {[llength $clock_gates] > 0} {
 }
 puts "clock gates kept: [llength $clock_gates]"
 
+# The revision's tie pairs and their nets stay, or the constant is folded
+# into the read multiplexer and the unread cell of each pair is dropped
+set revision_cells {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"] {
+  if {[string match $env(REVISION_CELL_PATTERN) [get_full_name $cell]]} {
+    lappend revision_cells $cell
+  }
+}
+if {[llength $revision_cells] != 16} {
+  error "[llength $revision_cells] tie cells match $env(REVISION_CELL_PATTERN), wanted 16"
+}
+set_dont_touch $revision_cells
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_cells -filter "direction == output"]]
+puts "revision cells kept: [llength $revision_cells]"
+
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SDC_FILE)
 
 # ----------------------------------------------------------------------------
