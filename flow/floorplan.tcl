@@ -53,9 +53,8 @@ set site        [find_site $::env(PLACE_SITE)]
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set site_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_area   [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_sites  [expr {round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $site_width)}]
-set core_rows   [expr {round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $site_height)}]
+set core_sites  $::env(CORE_SITES)
+set core_rows   $::env(CORE_ROWS)
 set core_width  [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $site_height}]
 
