@@ -26,6 +26,44 @@ class ReportError(Exception):
 
 
 # ----------------------------------------------------------------------------
+# Paths as printed
+# ----------------------------------------------------------------------------
+
+PROJECT = pathlib.Path(__file__).resolve().parent.parent
+FOLDER_VARIABLES = ("PLATFORM_DIR", "KIT_DIR", "FLOW_HOME", "PDK_ROOT")
+named_folders = []
+
+
+def name_folder(folder, variable):
+    folder = pathlib.Path(folder)
+    for form in {pathlib.Path(os.path.abspath(folder)), folder.resolve()}:
+        named_folders.append((form, f"$({variable})"))
+    named_folders.sort(key=lambda entry: len(entry[0].parts), reverse=True)
+
+
+for variable in FOLDER_VARIABLES:
+    if os.environ.get(variable):
+        name_folder(os.environ[variable], variable)
+
+
+def shown(path):
+    """Relative to the project root, else under the make variable of the
+    deepest folder holding it, else the file name alone. The reports are
+    committed as run records, so they must not quote this machine's folders."""
+    path = pathlib.Path(path)
+    forms = [pathlib.Path(os.path.abspath(path)), path.resolve()]
+    for form in forms:
+        if form.is_relative_to(PROJECT):
+            return form.relative_to(PROJECT).as_posix()
+    for folder, label in named_folders:
+        for form in forms:
+            if form.is_relative_to(folder):
+                rest = form.relative_to(folder).as_posix()
+                return label if rest == "." else f"{label}/{rest}"
+    return path.name
+
+
+# ----------------------------------------------------------------------------
 # Liberty
 # ----------------------------------------------------------------------------
 
@@ -43,7 +81,7 @@ def liberty_groups(path):
         token = tokens[position]
         if token == "}":
             if len(stack) == 1:
-                raise ReportError(f"{path}: unbalanced '}}' at token {position}")
+                raise ReportError(f"{shown(path)}: unbalanced '}}' at token {position}")
             stack.pop()
             position += 1
             continue
@@ -74,9 +112,9 @@ def liberty_groups(path):
             else:
                 position = end + 1 if end < len(tokens) and tokens[end] == ";" else end
         else:
-            raise ReportError(f"{path}: unexpected '{token}' before '{following}'")
+            raise ReportError(f"{shown(path)}: unexpected '{token}' before '{following}'")
     if len(stack) != 1:
-        raise ReportError(f"{path}: {len(stack) - 1} groups left open at the end")
+        raise ReportError(f"{shown(path)}: {len(stack) - 1} groups left open at the end")
     return root
 
 
@@ -99,14 +137,14 @@ def classify(group, path):
         for role in ("clock", "enable", "out"):
             found = [pin["args"][0] for pin in pins if pin["attrs"].get(f"clock_gate_{role}_pin") == "true"]
             if len(found) != 1:
-                raise ReportError(f"{path}: clock gate {name} has {len(found)} {role} pins")
+                raise ReportError(f"{shown(path)}: clock gate {name} has {len(found)} {role} pins")
             gate_pins[role] = found[0]
     elif storage:
         kind = "register"
         attribute = "clocked_on" if storage[0]["type"].startswith("ff") else "enable"
         clock = bare(storage[0]["attrs"].get(attribute, "")).lstrip("!").rstrip("'")
         if directions.get(clock) != "input":
-            raise ReportError(f"{path}: register {name} has {attribute} '{clock}', not one input pin")
+            raise ReportError(f"{shown(path)}: register {name} has {attribute} '{clock}', not one input pin")
     elif not outputs:
         kind = "physical"
     elif len(inputs) == 1 and len(outputs) == 1:
@@ -125,17 +163,17 @@ def classify(group, path):
 
 def read_liberty(path):
     if not path.is_file():
-        raise ReportError(f"no Liberty file {path}")
+        raise ReportError(f"no Liberty file {shown(path)}")
     libraries = [group for group in liberty_groups(path)["children"] if group["type"] == "library"]
     if len(libraries) != 1:
-        raise ReportError(f"{path}: {len(libraries)} library groups, wanted 1")
+        raise ReportError(f"{shown(path)}: {len(libraries)} library groups, wanted 1")
     cells = {}
     for group in libraries[0]["children"]:
         if group["type"] == "cell":
             cell = classify(group, path)
             cells[cell.name] = cell
     if not cells:
-        raise ReportError(f"{path}: no cells")
+        raise ReportError(f"{shown(path)}: no cells")
     return cells
 
 
@@ -149,11 +187,11 @@ def power_liberty(run):
     libraries = re.search(r"set ::so::libs \[list ([^\]]*)\]", text)
     here = re.search(r'set ::so::here "([^"]*)"', text)
     if not libraries or not here:
-        raise ReportError(f"{script}: no list of Liberty files or no folder of the power check")
+        raise ReportError(f"{shown(script)}: no list of Liberty files or no folder of the power check")
     outside = [pathlib.Path(word.strip('"')) for word in libraries.group(1).split()
                if pathlib.Path(word.strip('"')).parent != pathlib.Path(here.group(1))]
     if len(outside) != 1:
-        raise ReportError(f"{script}: {len(outside)} Liberty files outside {here.group(1)}, wanted 1")
+        raise ReportError(f"{shown(script)}: {len(outside)} Liberty files outside {shown(here.group(1))}, wanted 1")
     return outside[0]
 
 
@@ -183,7 +221,7 @@ def statements(path):
 
 def read_netlist(path):
     if not path.is_file():
-        raise ReportError(f"no netlist {path}")
+        raise ReportError(f"no netlist {shown(path)}")
     instances, inputs, aliases = {}, set(), {}
     modules = 0
     for words in statements(path):
@@ -193,7 +231,7 @@ def read_netlist(path):
         if head == "module":
             modules += 1
             if modules > 1:
-                raise ReportError(f"{path}: more than one module, wanted a flat netlist")
+                raise ReportError(f"{shown(path)}: more than one module, wanted a flat netlist")
         elif head in ("input", "output", "inout"):
             if "[" in words:
                 close = words.index("]")
@@ -209,15 +247,15 @@ def read_netlist(path):
             continue
         elif head == "assign":
             if len(words) != 4 or words[2] != "=":
-                raise ReportError(f"{path}: unread assignment {' '.join(words)}")
+                raise ReportError(f"{shown(path)}: unread assignment {' '.join(words)}")
             aliases[verilog_name(words[1])] = verilog_name(words[3])
         else:
             instance = instance_statement(words, path)
             if instance.name in instances:
-                raise ReportError(f"{path}: instance {instance.name} twice")
+                raise ReportError(f"{shown(path)}: instance {instance.name} twice")
             instances[instance.name] = instance
     if not instances:
-        raise ReportError(f"{path}: no instances")
+        raise ReportError(f"{shown(path)}: no instances")
 
     def resolve(net):
         seen = set()
@@ -235,7 +273,7 @@ def read_netlist(path):
 
 def instance_statement(words, path):
     if len(words) < 3 or words[2] != "(" or words[-1] != ")":
-        raise ReportError(f"{path}: unread statement {' '.join(words[:6])}")
+        raise ReportError(f"{shown(path)}: unread statement {' '.join(words[:6])}")
     cell, name = words[0], verilog_name(words[1]).replace("\\", "")
     pins = {}
     position = 3
@@ -244,19 +282,19 @@ def instance_statement(words, path):
             position += 1
             continue
         if words[position] != "." or words[position + 2] != "(":
-            raise ReportError(f"{path}: unread connection in {name}")
+            raise ReportError(f"{shown(path)}: unread connection in {name}")
         pin = words[position + 1]
         close = words.index(")", position + 3)
         net = words[position + 3:close]
         if len(net) > 2 and net[0] == "{" and net[-1] == "}":
             bits = net[1:-1:2]
             if net[2:-1:2] != [","] * (len(bits) - 1):
-                raise ReportError(f"{path}: unread connection {pin} of {name}: {' '.join(net)}")
+                raise ReportError(f"{shown(path)}: unread connection {pin} of {name}: {' '.join(net)}")
             for index, bit in enumerate(reversed(bits)):
                 if not re.fullmatch(r"\d+'\w+", bit):
                     pins[f"{pin}[{index}]"] = verilog_name(bit)
         elif len(net) > 1:
-            raise ReportError(f"{path}: unread connection {pin} of {name}: {' '.join(net)}")
+            raise ReportError(f"{shown(path)}: unread connection {pin} of {name}: {' '.join(net)}")
         elif net and not re.fullmatch(r"\d+'\w+", net[0]):
             pins[pin] = verilog_name(net[0])
         position = close + 1
@@ -269,7 +307,7 @@ def instance_statement(words, path):
 
 def read_activity(path):
     if not path.is_file():
-        raise ReportError(f"no activity file {path}")
+        raise ReportError(f"no activity file {shown(path)}")
     activity = {}
     trailer = None
     with open(path) as stream:
@@ -278,48 +316,48 @@ def read_activity(path):
             if trailer is None and line.startswith("set "):
                 match = ACTIVITY_LINE.fullmatch(line)
                 if not match:
-                    raise ReportError(f"{path}:{number}: unread activity line '{line[:80]}'")
+                    raise ReportError(f"{shown(path)}:{number}: unread activity line '{line[:80]}'")
                 try:
                     density, high = float(match.group(2)), float(match.group(3))
                 except ValueError:
-                    raise ReportError(f"{path}:{number}: unread activity values '{line[:80]}'")
+                    raise ReportError(f"{shown(path)}:{number}: unread activity values '{line[:80]}'")
                 if density < 0 or not 0 <= high <= 1:
-                    raise ReportError(f"{path}:{number}: activity out of range '{line[:80]}'")
+                    raise ReportError(f"{shown(path)}:{number}: activity out of range '{line[:80]}'")
                 name = re.sub(r"\\(.)", r"\1", match.group(1))
                 activity[name] = density
             elif trailer is None:
                 trailer = number
             elif line.startswith("set "):
-                raise ReportError(f"{path}:{number}: activity line after the setting code at line {trailer}")
+                raise ReportError(f"{shown(path)}:{number}: activity line after the setting code at line {trailer}")
     if not activity:
-        raise ReportError(f"{path}: no activity lines")
+        raise ReportError(f"{shown(path)}: no activity lines")
     return activity
 
 
 def read_power(path):
     if not path.is_file():
-        raise ReportError(f"no power table {path}")
+        raise ReportError(f"no power table {shown(path)}")
     power = {}
     sums = [0.0, 0.0]
     with open(path) as stream:
         header = stream.readline().rstrip("\n").split("\t")
         if header != POWER_HEADER:
-            raise ReportError(f"{path}: header {header}, wanted {POWER_HEADER}")
+            raise ReportError(f"{shown(path)}: header {header}, wanted {POWER_HEADER}")
         for number, line in enumerate(stream, 2):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 6:
-                raise ReportError(f"{path}:{number}: {len(fields)} fields, wanted 6")
+                raise ReportError(f"{shown(path)}:{number}: {len(fields)} fields, wanted 6")
             try:
                 internal, switching, leakage, total = (float(field) for field in fields[2:])
             except ValueError:
-                raise ReportError(f"{path}:{number}: unread power values '{line.strip()[:80]}'")
+                raise ReportError(f"{shown(path)}:{number}: unread power values '{line.strip()[:80]}'")
             if fields[0] in power:
-                raise ReportError(f"{path}:{number}: instance {fields[0]} twice")
+                raise ReportError(f"{shown(path)}:{number}: instance {fields[0]} twice")
             power[fields[0]] = (fields[1], total)
             sums[0] += total
             sums[1] += internal + switching + leakage
     if not power:
-        raise ReportError(f"{path}: empty power table")
+        raise ReportError(f"{shown(path)}: empty power table")
     return power, sums
 
 
@@ -660,7 +698,8 @@ def main():
 
     run = pathlib.Path(args.run).resolve()
     if not run.is_dir():
-        raise ReportError(f"no run folder {run}")
+        raise ReportError(f"no run folder {shown(run)}")
+    name_folder(run, "ACTIVITY_RUN")
     paths = {
         "netlist": run / "layout" / "final.v",
         "activity": run / "activity" / "activity.tcl",
@@ -742,11 +781,11 @@ def report_text(args, run, paths, liberty_source, tree, port_density, rows, othe
         "# " + "-" * 76,
         "",
         "generator    scripts/activity_report.py",
-        f"run          {run}",
-        f"netlist      {paths['netlist']}",
-        f"activity     {paths['activity']}",
-        f"power        {paths['power']}",
-        f"liberty      {paths['liberty']} ({liberty_source})",
+        f"run          {shown(run)}",
+        f"netlist      {shown(paths['netlist'])}",
+        f"activity     {shown(paths['activity'])}",
+        f"power        {shown(paths['power'])}",
+        f"liberty      {shown(paths['liberty'])} ({liberty_source})",
     ]
     for port, density in sorted(port_density.items()):
         text.append(f"clock        {port:<9} {density / 2e6:8.3f} MHz  (port density {density:.5g} /s)")
