@@ -19,7 +19,7 @@ export RTL_SOURCES THREADS
 
 LOG_DIR = $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan macros pins scan pdn place stitch detail cts groute droute eco ci-layout pictures \
+.PHONY: all synth floorplan macros pins scan pdn spares place stitch detail cts groute droute eco ci-layout pictures \
         final report stage-report check image ci ci-flow ci-function ci-equivalence \
         ci-early clean run
 
@@ -44,6 +44,7 @@ macros:    $(FLOW_DIR)/2_macros.odb
 pins:      $(FLOW_DIR)/3_pins.odb
 scan:      $(FLOW_DIR)/4_scan.odb
 pdn:       $(FLOW_DIR)/5_pdn.odb
+spares:    $(FLOW_DIR)/5_1_spares.odb
 place:     $(FLOW_DIR)/6_global_place.odb
 stitch:    $(FLOW_DIR)/7_stitch.odb
 detail:    $(FLOW_DIR)/8_detail_place.odb
@@ -59,9 +60,11 @@ $(FLOW_DIR)/2_macros.odb: $(FLOW_DIR)/1_floorplan.odb flow/macro_place.tcl $(COM
 $(FLOW_DIR)/3_pins.odb: $(FLOW_DIR)/2_macros.odb flow/pin_place.tcl $(COMMON)
 $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/3_pins.odb flow/scan_replace.tcl $(COMMON)
 $(FLOW_DIR)/5_pdn.odb: $(FLOW_DIR)/4_scan.odb flow/pdn_stage.tcl $(PDN_TCL) $(COMMON)
-$(FLOW_DIR)/6_global_place.odb: $(FLOW_DIR)/5_pdn.odb flow/global_place.tcl $(COMMON)
+$(FLOW_DIR)/5_1_spares.odb: $(FLOW_DIR)/5_pdn.odb flow/spare_cells.tcl $(COMMON)
+$(FLOW_DIR)/6_global_place.odb: $(FLOW_DIR)/5_1_spares.odb flow/global_place.tcl $(COMMON)
 $(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/6_global_place.odb flow/scan_stitch.tcl $(COMMON)
-$(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/7_stitch.odb flow/detail_place.tcl flow/reset_tree.tcl $(COMMON)
+$(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/7_stitch.odb flow/detail_place.tcl flow/reset_tree.tcl \
+                               flow/revision_place.tcl $(COMMON)
 $(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/8_detail_place.odb flow/clock_tree.tcl flow/clock_structure.tcl flow/sram_clock.tcl \
                         flow/scan_reorder.tcl \
                         $(COMMON)
@@ -314,6 +317,7 @@ scan-sim: $(SCAN_STAGE)
 	mkdir -p $(SCAN_DIR)
 	python3 tests/scan/trace_chains.py $(SCAN_NETLIST) --models $(CELL_MODELS) --top $(DESIGN_NAME) \
 	  --chains $(words $(SCAN_CHAIN_CLOCKS)) --scan-in $(SCAN_IN_PORT) --scan-out $(SCAN_OUT_PORT) \
+	  --spare-prefix $(SPARE_PREFIX) \
 	  --clocks core_clk apb_clk --sync-stage '$(SCAN_RESET_STAGES)' \
 	  --include $(SCAN_DIR)/scan_chains.svh --sdf $(SCAN_DIR)/clock_to_output.sdf \
 	  --report $(SCAN_DIR)/scan_chains.txt

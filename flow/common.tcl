@@ -39,10 +39,27 @@ proc read_constraints {sdc} {
   }
 }
 
+# Spare flops have their clock pins tied low, so they are the one kind of
+# unclocked register that may stand
 proc check_constraints {} {
   tee -variable setup_log {check_setup -verbose}
-  if {[regexp -line {^Warning:.*$} $setup_log gap]} {
-    error "check_setup finds gaps in the constraints: $gap"
+  set spare_pins 0
+  foreach block [regexp -all -inline {Warning:[^\n]*(?:\n  [^\n]*)*} $setup_log] {
+    set lines [split $block \n]
+    set gap [lindex $lines 0]
+    if {![regexp {unclocked register/latch pins} $gap]} {
+      error "check_setup finds gaps in the constraints: $gap"
+    }
+    foreach pin [lrange $lines 1 end] {
+      set pin [string trim $pin]
+      if {![string match "$::env(SPARE_PREFIX)*/CLK" $pin]} {
+        error "check_setup finds gaps in the constraints: $gap, such as $pin"
+      }
+      incr spare_pins
+    }
+  }
+  if {$spare_pins > 0} {
+    puts "check_setup: $spare_pins unclocked pins, all on spare flops"
   }
 }
 

@@ -127,6 +127,31 @@ export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk \
 export SYNC_FIRST_STAGE  = *first_stage*
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group: the most used cell of each function in release 1.2's count,
+# with a hold delay cell and an antenna diode, and tie cells at most eight
+# pins each. The groups take 1.4 % of release 1.2's standard-cell area,
+# inside the 1 to 1.5 % budget with room for a new placement.
+export SPARE_PREFIX      = spare_
+export SPARE_CELLS       = flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1 gate sg13g2_slgcp_1 \
+                           mux sg13g2_mux2_1 nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1 \
+                           nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1 inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 \
+                           aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1 xor sg13g2_xor2_1 buf sg13g2_buf_1 \
+                           delay sg13g2_dlygate4sd3_1 diode sg13g2_antennanp
+export SPARE_TIE_LOW     = sg13g2_tielo
+export SPARE_TIE_HIGH    = sg13g2_tiehi
+export SPARE_TIE_FANOUT  = 8
+export SPARE_GROUP_ROWS  = 3
+export SPARE_AREA_BASE   = 802186
+export SPARE_AREA_SHARE  = 1.4
+export SPARE_PIN_CHANNEL_GROUPS = 3
+export SPARE_GRID_PITCHES = 360 400 440 480 520
+export SPARE_SAMPLE_STEP = 30
+export SPARE_SNAP_LIMIT  = 60
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-load_stage 5_pdn
+load_stage 5_1_spares
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
