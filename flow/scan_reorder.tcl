@@ -76,11 +76,16 @@ array unset flop_info
 set flop_names {}
 set leaf_flops [dict create]
 set clock_leaves [dict create]
+set spares_skipped 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
     continue
   }
   set name [$inst getName]
+  if {[string match $::env(SPARE_PREFIX)* $name]} {
+    incr spares_skipped
+    continue
+  }
   set clocks {}
   foreach clock [get_property [get_pins "$name/CLK"] clocks] {
     lappend clocks [get_name $clock]
@@ -109,6 +114,8 @@ foreach inst [$block getInsts] {
 
 set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
 set clock_means [dict create]
+puts "scan reorder: $spares_skipped spare flops skipped"
+
 dict for {clock leaves} $clock_leaves {
   if {[lsearch $chain_clocks $clock] < 0} {
     error "scan flops on $clock, which has no chain"

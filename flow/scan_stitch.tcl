@@ -94,9 +94,15 @@ proc release_tie_net {net port_name} {
 # Scan flops by clock
 # ----------------------------------------------------------------------------
 
+# Spare flops have their clock tied low and stay off the chains
 set flops [dict create]
+set spares_skipped 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    incr spares_skipped
     continue
   }
   set clocks {}
@@ -109,6 +115,8 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict lappend flops [lindex $clocks 0] [list $inst $x $y]
 }
+
+puts "scan stitch: $spares_skipped spare flops skipped"
 
 set chains [dict create]
 set index 0

@@ -409,11 +409,18 @@ proc clock_of {iterm} {
 }
 
 set scan_flops [dict create]
+set spares_skipped 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    incr spares_skipped
+  } else {
     dict set scan_flops [$inst getName] 0
   }
 }
+puts "scan check: $spares_skipped spare flops skipped"
 
 set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
 set chain_faults {}

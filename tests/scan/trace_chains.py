@@ -289,7 +289,7 @@ def reach(netlist, loads, start, parity):
 # Chains
 # ----------------------------------------------------------------------------
 
-def trace(netlist, chains, scan_in, scan_out):
+def trace(netlist, chains, scan_in, scan_out, spare_prefix):
     drivers, loads = connectivity(netlist)
     out_ports = {}
     for chain in range(chains):
@@ -298,8 +298,12 @@ def trace(netlist, chains, scan_in, scan_out):
             raise TraceError(f"no port {port}")
         out_ports.setdefault(netlist.find(port), []).append(chain)
 
+    # Spare flops have their clock tied low and belong to no chain
     scan_flops = {name for name, (cell, _) in netlist.instances.items()
                   if {"SCD", "SCE", "CLK"} <= cell.inputs}
+    spares = {name for name in scan_flops if name.startswith(spare_prefix)}
+    scan_flops -= spares
+    print(f"trace_chains: {len(spares)} spare flops skipped")
     chained = set()
     results = []
     for chain in range(chains):
@@ -333,6 +337,8 @@ def trace(netlist, chains, scan_in, scan_out):
                 raise TraceError(f"{where}: {len(scan_loads)} scan data pins follow "
                                  f"{flops[-1][0] if flops else port}" + (f" ({names})" if names else ""))
             flop, inverted = scan_loads[0]
+            if flop in spares:
+                raise TraceError(f"{where}: spare flop {flop} is on the chain")
             if flop in chained:
                 raise TraceError(f"{where}: {flop} is already on a chain")
             chained.add(flop)
@@ -373,6 +379,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--spare-prefix", required=True)
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--sync-stage", required=True)
     parser.add_argument("--include", required=True)
@@ -384,7 +391,8 @@ def main():
     try:
         cells = read_models(options.models)
         netlist = read_netlist(options.netlist, options.top, cells)
-        results, drivers = trace(netlist, options.chains, options.scan_in, options.scan_out)
+        results, drivers = trace(netlist, options.chains, options.scan_in, options.scan_out,
+                                  options.spare_prefix)
 
         port_roots = {netlist.find(clock): clock for clock in options.clocks}
         chain_clocks = []
