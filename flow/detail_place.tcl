@@ -18,6 +18,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+source flow/revision_place.tcl
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $::flow_dir/reports/check_placement.rpt

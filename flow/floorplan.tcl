@@ -14,6 +14,25 @@ read_wire_values
 # Synthesis buffers are rebuilt by repair once cells have places
 remove_buffers
 
+# The revision's tie pairs and their nets stay in every stage
+set revision_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $::env(REVISION_CELL_PATTERN) [$inst getName]]} {
+    lappend revision_cells $inst
+  }
+}
+if {[llength $revision_cells] != 16} {
+  error "[llength $revision_cells] cells match $::env(REVISION_CELL_PATTERN), wanted 16"
+}
+foreach inst $revision_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  $inst setDoNotTouch 1
+}
+
 # ----------------------------------------------------------------------------
 # Area after scan replacement
 # ----------------------------------------------------------------------------
