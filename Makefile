@@ -19,7 +19,7 @@ export RTL_SOURCES THREADS
 
 LOG_DIR = $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan macros pins scan pdn spares place stitch detail cts groute droute eco ci-layout pictures \
+.PHONY: all synth floorplan macros pins scan pdn place stitch detail cts groute droute eco ci-layout pictures \
         final report stage-report check image ci ci-flow ci-function ci-equivalence \
         ci-early clean run
 
@@ -44,7 +44,6 @@ macros:    $(FLOW_DIR)/2_macros.odb
 pins:      $(FLOW_DIR)/3_pins.odb
 scan:      $(FLOW_DIR)/4_scan.odb
 pdn:       $(FLOW_DIR)/5_pdn.odb
-spares:    $(FLOW_DIR)/5_1_spares.odb
 place:     $(FLOW_DIR)/6_global_place.odb
 stitch:    $(FLOW_DIR)/7_stitch.odb
 detail:    $(FLOW_DIR)/8_detail_place.odb
