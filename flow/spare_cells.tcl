@@ -411,7 +411,7 @@ foreach point $points box $placed_boxes {
   set next_load [dict create low 0 high 0]
   foreach level {low high} {
     for {set i 0} {$i < [dict get $tie_count $level]} {incr i} {
-      dict set tie_nets $level $i [new_net ${group}_tie_${level}$i]
+      dict set tie_nets $level $i [new_net ${group}_${level}$i]
     }
   }
 
