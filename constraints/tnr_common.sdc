@@ -42,6 +42,10 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# A fifth of the core period on data nets, and the tree's own aim on clocks
+set_max_transition 1.4 [current_design]
+set_max_transition -clock_path 0.21 [all_clocks]
+
 # Port delays count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
