@@ -65,13 +65,13 @@ $(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/6_global_place.odb flow/scan_stitch.tcl $(
 $(FLOW_DIR)/8_detail_place.odb: $(FLOW_DIR)/7_stitch.odb flow/detail_place.tcl flow/reset_tree.tcl \
                                flow/revision_place.tcl $(COMMON)
 $(FLOW_DIR)/9_cts.odb: $(FLOW_DIR)/8_detail_place.odb flow/clock_tree.tcl flow/clock_structure.tcl flow/sram_clock.tcl \
-                        flow/scan_reorder.tcl \
+                        flow/scan_reorder.tcl flow/clock_slew.tcl flow/size_down.tcl \
                         $(COMMON)
 $(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/9_cts.odb flow/global_route.tcl flow/size_down.tcl $(COMMON)
 $(FLOW_DIR)/11_detail_route.odb: $(FLOW_DIR)/10_global_route.odb flow/detail_route.tcl $(COMMON)
 ROUTED_SPEF = $(foreach corner,slow fast,$(FLOW_DIR)/11_detail_route_$(corner).spef)
 
-$(FLOW_DIR)/12_eco.odb: $(ROUTED_SPEF) flow/eco.tcl $(COMMON)
+$(FLOW_DIR)/12_eco.odb: $(ROUTED_SPEF) flow/eco.tcl flow/clock_slew.tcl flow/size_down.tcl $(COMMON)
 
 $(ROUTED_SPEF) &: $(FLOW_DIR)/11_detail_route.odb flow/extract_stage.tcl $(COMMON)
 	EXTRACT_STAGE=11_detail_route $(PNR_RUN) flow/extract_stage.tcl 2>&1 | tee $(LOG_DIR)/11_extract.log

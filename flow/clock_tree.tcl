@@ -379,6 +379,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock transitions
+# ----------------------------------------------------------------------------
+
+# Placement estimates read clock transitions low against the extracted
+# figures, so the tree keeps a margin below the limit of the constraints.
+# The drivers are sized up here, ahead of the balance, and the trim keeps
+# within the same figure.
+source flow/clock_slew.tcl
+set tree_slew_limit [expr {$::env(CLOCK_MAX_SLEW) - $::env(CLOCK_SLEW_MARGIN)}]
+repair_clock_slew $tree_slew_limit $::env(CLOCK_SLEW_PASSES)
+
+# ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 
@@ -449,24 +461,7 @@ proc mean_of {pins} {
   return [expr {$sum / $count}]
 }
 
-# Worst slew at the pins that a driver reaches, over both corners
-proc load_slew {inst_name} {
-  set worst 0.0
-  foreach iterm [[$::block findInst $inst_name] getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
-    }
-  }
-  return $worst
-}
-
-# A cell whose slew at its loads breaks the limit is taken only where no
+# A cell whose slew at its input or loads breaks the limit is taken only where no
 # cell of the list keeps within it, and then the one with the least slew.
 # Of the cells that come within a few picoseconds of the best balance, the
 # smallest is taken, since every cell of the tree switches with the clock.
@@ -478,8 +473,8 @@ proc trim {inst_name pins cells target} {
     if {$mean eq ""} {
       error "no clock arrival at the registers below $inst_name"
     }
-    set slew [load_slew $inst_name]
-    lappend options [list $cell [expr {abs($mean - $target)}] $slew [expr {$slew <= $::env(CLOCK_MAX_SLEW)}]]
+    set slew [clock_stage_slew [$::block findInst $inst_name]]
+    lappend options [list $cell [expr {abs($mean - $target)}] $slew [expr {$slew <= $::tree_slew_limit}]]
   }
   set within [lsearch -all -inline -index 3 $options 1]
   if {[llength $within] > 0} {
@@ -716,6 +711,7 @@ foreach name $tree_cells {
     }
   }
 }
+repair_clock_slew $tree_slew_limit $::env(CLOCK_SLEW_PASSES)
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

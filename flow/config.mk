@@ -247,6 +247,8 @@ export CLOCK_TRIM_TOLERANCE   = 0.015
 # which is about 0.24 ns at the slow one. The trim keeps the slow slew at
 # every pin of the tree within 0.21 ns, for the routed wires.
 export CLOCK_MAX_SLEW         = 0.21
+export CLOCK_SLEW_MARGIN      = 0.02
+export CLOCK_SLEW_PASSES      = 3
 
 export CTS_CELL_PREFIX     = clkbuf_
 

@@ -91,6 +91,10 @@ global_route -start_incremental
 
 repair_design
 
+# Clock transitions on the extracted wires, ahead of the hold repair
+source flow/clock_slew.tcl
+repair_clock_slew $::env(CLOCK_MAX_SLEW) $::env(CLOCK_SLEW_PASSES)
+
 # Drive: a cell that takes longer than the limit on one of the worst setup
 # paths gets the next larger drive of its kind, or a buffer on its output
 # where it has none, a few rounds over
