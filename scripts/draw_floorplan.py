@@ -37,6 +37,7 @@ UNITS = [
     ("crossing bus",       "CROSSING BUS",     (250, 140, 200), [r"u_xbus_pipe"]),
     ("hold control",       "HOLD CONTROL",     (150, 0, 200),   [r"u_hold_ctrl"]),
     ("clock tree",         "CLOCK TREE",       (105, 105, 105), [r"clkbuf_\w+", r"clock_root_delay\d+", r"sram_clock\d+"]),
+    ("spare cells",        "SPARE GROUP",      (255, 200, 0),   [r"spare_\d+_\w+"]),
     ("other",              "OTHER",            (175, 145, 110), [r"u_\w+", r"core_reset_tree_\w+"]),
     ("glue, unit unknown", "GLUE, NO UNIT",    (200, 200, 185), []),
 ]
@@ -500,6 +501,19 @@ def draw(design, cells, srams, trunk, edges, width, path):
         if name in trunk:
             continue
         canvas.fill(*pixel_box(box), UNITS[unit][2])
+
+    # Spare groups, framed so that they show at this scale
+    spare_unit = [label for _, label, _, _ in UNITS].index("SPARE GROUP")
+    groups = {}
+    for name, box, unit in cells:
+        if unit == spare_unit:
+            group = re.match(r"spare_\d+", name).group(0)
+            x0, y0, x1, y1 = groups.get(group, box)
+            groups[group] = (min(x0, box[0]), min(y0, box[1]), max(x1, box[2]), max(y1, box[3]))
+    for box in groups.values():
+        x0, y0, x1, y1 = pixel_box(box)
+        canvas.fill(x0 - 1, y0 - 1, x1 + 1, y1 + 1, UNITS[spare_unit][2])
+        canvas.frame(x0 - 2, y0 - 2, x1 + 2, y1 + 2, OUTLINE)
 
     # SRAM macros
     for _, box in srams:
