@@ -222,10 +222,14 @@ proc clock_path {net} {
 # ----------------------------------------------------------------------------
 
 # {pin {kind inst root cells gates}}: register clock pins and SRAM clock pins
+# Spare flops have their clock pins tied low and are no sinks
 set sinks [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   set role [master_role [$inst getMaster]]
-  if {$role eq "register"} {
+  if {$role eq "register" && [string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    incr spare_flops
+  } elseif {$role eq "register"} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
         dict set sinks "[$inst getName]/[[$iterm getMTerm] getName]" \
@@ -245,6 +249,7 @@ foreach inst [$block getInsts] {
 if {[dict size $sinks] == 0} {
   fail "no register clock pin in $stage"
 }
+puts "count_layout: $spare_flops spare flops left out of the clock sinks"
 
 # ----------------------------------------------------------------------------
 # Regions
@@ -291,7 +296,11 @@ foreach inst [$block getInsts] {
     lappend hold_cells $inst
     dict incr hold_types $cell
   } elseif {[string match sg13g2_dlygate* $cell]} {
-    regexp {^([A-Za-z_]+?)_?[0-9]*$} [$inst getName] -> prefix
+    if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+      set prefix spare
+    } elseif {![regexp {^([A-Za-z_]+?)_?[0-9]*$} [$inst getName] -> prefix]} {
+      fail "delay cell [$inst getName] has a name of no known kind"
+    }
     dict incr other_delay "$cell $prefix"
   }
 }
