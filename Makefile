@@ -124,9 +124,10 @@ ci:
 	$(MAKE) ci-layout || status=1; \
 	exit $$status
 
-# The routed design, the checks of its netlist and stall path, and the views
+# The routed design, the checks of its netlist, stall path and spares, and the views
 ci-layout: final
 	$(MAKE) check-routed check-xbus check-stall report-stall
+	$(MAKE) spares spares-faults
 	$(MAKE) views
 	$(MAKE) check-model check-model-faults
 	signoff run signoff/tnr.toml -j $(THREADS) --only rebuilt --out $(CI_DIR)/rebuilt
@@ -685,3 +686,9 @@ include scripts/picture.mk
 # ----------------------------------------------------------------------------
 
 include scripts/spares.mk
+
+# ----------------------------------------------------------------------------
+# Electromigration of the grid, the clocks and the most active nets
+# ----------------------------------------------------------------------------
+
+include scripts/em.mk
