@@ -323,3 +323,98 @@ release 1.1. Its findings follow the numbering above.
        drives its module today. The only new enables, of the APB gates, are
        not frozen by the stall.
      - ``make check-stall``
+
+6 Release 1.3 review
+====================
+
+The plan of release 1.3, spare cells, a revision that metal can change,
+electromigration and a transition limit, was read against the requirements,
+the records of release 1.2 and the flow scripts. Its findings follow the
+numbering above.
+
+.. list-table:: Release 1.3 review
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - Spare scan flops, with their clocks tied low, stop the scan stitch
+       and the reorder (a scan flop with no clock), and the floorplan check
+       and the chain trace of ``make scan-sim`` then fail on scan flops
+       that are on no chain.
+     - serious
+     - Every script that walks scan flops skips the spare prefix by name
+       and prints how many it skipped. The chain trace fails if a spare
+       flop is found on a chain.
+     - the stitch, reorder, floorplan check and ``make scan-sim`` on the
+       release layout (68 spare flops skipped by each), and the spare
+       report's count
+   * - 30
+     - A group of the listed cells is about 280 um2, so 1.5% of the
+       standard-cell area holds at most about 40 groups, while a square
+       grid that keeps every cell within 200 um needs about 2%.
+     - serious
+     - The area cap holds. The groups go on the pin-channel centre lines,
+       at the crossing channels, on a staggered grid and at the open points
+       farthest from any group, and the distance reached is measured and
+       listed.
+     - the spare report on the release layout: 1.34% of the standard-cell
+       area, largest distance 260.9 um from a register and 365.9 um from
+       a logic cell outside the bus fences
+   * - 31
+     - A plain grid leaves one pin channel of each column without a group
+       and puts groups in the EXCLUSIVE bus fences and the bus's
+       blockages.
+     - serious
+     - Three groups on the centre line of each pin channel, one at the inner
+       mouth of each crossing channel, and grid and fill points only where
+       a group's footprint clears the SRAMs with their halos, the fences and
+       the blockages.
+     - sign-off's placement check, and the spare report's places and
+       distances
+   * - 32
+     - Synthesis folds each tie cell's constant into the APB read
+       multiplexer and drops the unread cell of each pair, while the bench,
+       equiv and rtl still pass.
+     - serious
+     - Both cells of every pair and their nets are dont_touch in synthesis
+       and from the floorplan on, and each pair is placed FIXED beside the
+       gate that reads it. The spare report reads the final netlist.
+     - the spare report on the final netlist (eight pairs, value 0x01), and
+       its fault run, which plants a folded pair
+   * - 33
+     - The carried-over aims had no room for a new placement around fixed
+       groups.
+     - serious
+     - Aims with stated room: spread 0.29 ns, hold cells 530 with 90 on
+       SRAM inputs, power outside the SRAMs 58.8 mW, clock power 8.4 mW.
+     - ``make count`` on the release layout
+   * - 34
+     - The IR run's current file gives no widths and gives a via array as
+       one figure, Metal2 to Metal4 carry no grid wire, and the SRAM
+       connections carry 43% of the power.
+     - minor
+     - Widths and cut counts come from the DEF. A layer fails only if it
+       carries current and has no LEF limit. The SRAM connections are
+       judged and reported apart.
+     - ``make em`` and ``make em-faults``
+   * - 35
+     - A leaf that drives eight loads cannot take a spare flop, and a
+       metal-only change cannot add a delay cell or a diode.
+     - minor
+     - The spare report names each group's nearest leaf with a free slot,
+       and each group holds a hold delay cell and an antenna diode.
+     - the spare report
+   * - 36
+     - The test notes said that every flop is a scan flop, and the
+       equivalence check had not been run on a netlist with spares.
+     - minor
+     - The integration notes list the unscanned spare flops and their tied
+       pins. The equivalence proof and sign-off's equiv, rtl, structure
+       and gatesim checks were run on the placed netlist with spares.
+     - ``make ci-equivalence`` and the early sign-off run of run record
+       r25

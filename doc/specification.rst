@@ -359,6 +359,13 @@ derives the core from the synthesized netlist of the run recorded as r04.
    margins to the die                 19.2 um east and west, 7.56 um north and south
    ================================== ==========================================
 
+The core was rebuilt from each new netlist by the same derivation up to
+release 1.2, which gave 4391 sites from release 1.1 on (2107.68 x 1319.22
+um, a die of 2146.08 x 1334.34 um). From release 1.3 the core is held at
+those 349 rows of 4391 sites, so that a change of the netlist keeps the
+outline and the pins. The logic's utilization is 52.90% in release 1.3, and
+53.30% with the spare cells of section 9.4.
+
 9.2 SRAM columns
 ----------------
 
@@ -406,6 +413,65 @@ side, on Metal3 at two-track spacing (0.84 um), which take 121.8 um of the
    East   output, crossing-bus exit (at the crossing channel)              214
    South  APB, clocks, resets, test                                        105
    ====== ================================================================ ======
+
+9.4 Spare cells
+---------------
+
+Spare cells let a later release make a functional change in metal alone,
+with the base layers frozen. They stand in 34 groups of 22 cells, inserted
+after scan replacement and before global placement, placed FIXED and
+dont_touch, and named ``spare_NN_ROLE``. Each group holds the most used cell
+of each function in release 1.2, a hold delay cell and an antenna diode, so
+that a metal-only change can mend its own hold and antenna misses.
+
+.. table:: Cells of one spare group
+
+   ====================== ======================== ====== ==============================
+   Role                   Cell                     Count  Inputs
+   ====================== ======================== ====== ==============================
+   reset flop, scan type  ``sg13g2_sdfrbpq_1``     2      ``RESET_B`` high, the rest low
+   clock gate             ``sg13g2_slgcp_1``       1      low
+   multiplexer            ``sg13g2_mux2_1``        1      low
+   NAND2                  ``sg13g2_nand2_1``       2      low
+   NOR2                   ``sg13g2_nor2_1``        2      low
+   inverter               ``sg13g2_inv_1``         2      low
+   AOI21                  ``sg13g2_a21oi_1``       1      low
+   OAI21                  ``sg13g2_o21ai_1``       1      low
+   XOR2                   ``sg13g2_xor2_1``        1      low
+   buffer                 ``sg13g2_buf_1``         1      low
+   hold delay cell        ``sg13g2_dlygate4sd3_1`` 1      low
+   antenna diode          ``sg13g2_antennanp``     1      open
+   tie-low                ``sg13g2_tielo``         5      none
+   tie-high               ``sg13g2_tiehi``         1      none
+   ====================== ======================== ====== ==============================
+
+Every input is tied to the level that keeps its cell inert, at most eight
+pins to a tie cell, since the fanout limit of 8 holds for tie nets too. The
+clock pins of the spare flops and the clock gate are tied low, so the spares
+take no clock power and stay off the tree. Outputs are open. A group is
+321 um2 in three rows, 33 x 11.3 um. The spares are left out of the scan
+chains, the clock tree, the repair, the size-down and the ECO's resizing,
+and every script that walks scan flops skips them by name.
+
+The groups take 1.4% of release 1.2's standard-cell area of 802,186 um2,
+inside a budget of 1 to 1.5%. Three groups stand on the centre line of each
+pin channel, one at the inner mouth of each crossing channel, outside the
+bus fences and blockages, and the rest on a staggered grid over the open
+area and at the open points farthest from any group. Of the grid pitches
+from 360 to 520 um and their offsets, the one that leaves the smallest
+largest distance from the open area to a group is taken. The aim of 200 um
+from any register or logic cell to a group cannot be met within the area
+cap, and the distance reached is reported by ``make spares``.
+
+9.5 Revision field
+------------------
+
+The revision byte of the ``ID`` register (0x01) is driven by eight pairs of
+a tie-high and a tie-low cell (``u_apb_regs.u_revision``), and each bit is
+read from one cell of its pair. Both cells of every pair and their nets are
+dont_touch in synthesis and in every stage, and each pair is placed FIXED
+beside the gate of the APB read multiplexer that reads it, so that a later
+release changes the revision by moving that one connection in metal.
 
 10 Power grid
 =============
@@ -466,6 +532,12 @@ down to the leaves and twice over: each driver takes the smallest cell that
 brings the mean arrival of its registers within 15 ps of the best balance,
 towards the median arrival of its clock, and keeps the slow-corner slew at
 its loads within 0.21 ns (sign-off allows 150 ps at the typical corner).
+Clock nets are held to a transition of 0.21 ns at the slow corner, the limit
+of the constraints. The tree sizes up any buffer or inverter whose input or
+loads exceed 0.19 ns on placement estimates, before the trim and again after
+the SRAM branches, and the ECO does the same to 0.21 ns on the extracted
+wires. A size is judged by the worse of its input and its loads, since a
+clock gate comes in one size and a large mid below it would slow its output.
 The trunk nets take the router's default rule, since at 142 MHz their wire
 delay is small against the drivers' and a wider rule would crowd Metal2 to
 Metal5 around the pins. The ``apb_clk`` tree is built by the same script as
@@ -494,7 +566,8 @@ Register banks are gated by the ``clock_gate`` wrapper around
 programmable registers run only on an APB write and during the APB reset,
 and the shadow only on a commit, since in the workload run their clocks
 ran in every cycle while their data changed in almost none. Every flop is
-a scan flop. There are nine chains, eight on ``core_clk`` and one on ``apb_clk``, so
+a scan flop, except the 68 spare flops, whose clock, scan enable and scan
+data pins are tied low. There are nine chains, eight on ``core_clk`` and one on ``apb_clk``, so
 that no chain mixes clocks. Flops are swapped after the floorplan and
 stitched by location after global placement. Once the clock tree is built the
 chains are stitched again by clock leaf. Neighbours in a chain share a leaf
@@ -523,6 +596,10 @@ the planned size (run records r01 and r02).
                                   without buffers)
    registers                      7,712            r04
    ============================== ================ =======================
+
+The constraints of both modes set a maximum transition of 1.4 ns on data
+nets, a fifth of the core period, and 0.21 ns on clock nets. Repair at every
+stage works to them.
 
 13 Verification and sign-off
 ============================
