@@ -1,15 +1,15 @@
 name,figure,value
 tnr,bench_msample_per_s,276.8
-tnr,cell_area_um2,799269
+tnr,cell_area_um2,813067
 tnr,core_area_um2,2.78049e+06
 tnr,die_area_um2,2.8636e+06
 tnr,excepted_endpoints,2631
 tnr,exceptions,9
-tnr,hold_slack_ns,0.102942
+tnr,hold_slack_ns,0.09192
 tnr,max_delays_ns,27.042
 tnr,period_ns,7.042
-tnr,power_mw,102.094
-tnr,setup_slack_ns,0.541424
-tnr,synth_cells,30533
-tnr,timed_endpoints,33844
-tnr,wire_length_um,3.22617e+06
+tnr,power_mw,101.239
+tnr,setup_slack_ns,0.69243
+tnr,synth_cells,30323
+tnr,timed_endpoints,33842
+tnr,wire_length_um,3.2123e+06
