@@ -7,7 +7,7 @@ Onyxgrain-TNR integration notes
 ===============================
 
 The block is delivered as one hard macro, named ``tnr``, with an outline of
-2148.48 x 1334.34 um (LEF). It holds its own clock trees, reset
+2146.08 x 1334.34 um (LEF). It holds its own clock trees, reset
 synchronizers, scan chains, supply grid and metal fill, and leaves
 TopMetal2 to the chip. The figures below are read from the views that
 ``make views`` built from the final layout, unless a section names another
@@ -209,8 +209,8 @@ model check, with the 5% derates, early and late).
    Clock        func    shift   Insertion, slow   Insertion, fast   Reference, slow   Reference, fast
                 (ns)    (ns)    (ns)              (ns)              (ns)              (ns)
    ============ ======= ======= ================= ================= ================= =================
-   ``core_clk`` 7.042   20      0.804 to 2.088    0.403 to 0.915    1.773 to 2.054    0.738 to 0.854
-   ``apb_clk``  20      20      1.223 to 1.482    0.514 to 0.624    1.277 to 1.451    0.510 to 0.597
+   ``core_clk`` 7.042   20      0.830 to 2.009    0.414 to 0.871    1.712 to 1.997    0.716 to 0.837
+   ``apb_clk``  20      20      1.185 to 1.410    0.498 to 0.607    1.215 to 1.407    0.499 to 0.582
    ============ ======= ======= ================= ================= ================= =================
 
 The chip's tree is balanced to the reference arrival, so that the port
@@ -219,8 +219,15 @@ input transition at the clock pin, by 0.2 to 0.3 ns at the slow corner for
 a transition of 1.263 ns. The 16 SRAM clock pins hang on branches of the
 ``core_clk`` tree that leave it ahead of the register tree's root delay, so
 they are its earliest sinks. Each SRAM's clock leads the earliest register
-of its inputs by 0.331 to 0.370 ns at the fast corner (0.899 to 0.926 ns at
-the slow one), with sign-off's parasitics (``make report-clock``).
+of its inputs by 0.339 to 0.388 ns at the fast corner (0.920 to 0.968 ns at
+the slow one), with sign-off's parasitics (``make report-clock``, r26).
+The constraints hold clock nets to a transition of 0.21 ns and data nets to
+1.4 ns at the slow corner.
+
+Release 1.3 sizes up the tree's drivers where a clock transition would
+exceed 0.21 ns at the slow corner. The reference arrival moved by at most
+0.062 ns from release 1.2's at both corners, and stays within 0.1 ns of
+release 1.1's.
 
 Release 1.2 builds both trees with the project's own script (specification,
 section 11). The ``core_clk`` reference arrival moved by at most 0.052 ns
@@ -342,8 +349,9 @@ exit get the 3.5 ns of section 6.
 10 Test
 =======
 
-Every flop is a scan flop, and each chain runs on one clock. The chain
-lengths below are from the flow's scan chain report, 7,712 flops in all.
+Every functional flop is a scan flop, and each chain runs on one clock. The
+chain lengths below are from the flow's scan chain report, 7,712 flops in
+all.
 
 .. table:: Scan chains
 
@@ -362,6 +370,12 @@ and also opens every clock gate. Shift runs at 20 ns on both clocks with
 keeps both ports of every SRAM idle. In functional use ``scan_en`` and
 ``test_mode`` must be tied low.
 
+The 68 spare flops of section 14 are on no chain. Their ``CLK``, ``SCE``,
+``SCD`` and ``D`` pins are tied low and their ``RESET_B`` high, so they hold
+0 and neither shift nor capture. The spare clock gates have ``CLK``, ``GATE``
+and ``SCE`` tied low. A metal-only change that puts a spare flop into use
+must stitch it into a chain, or list it as unscanned.
+
 The SRAMs are not tested through the chains. The SRAM macro has a BIST port,
 but every BIST input is tied inactive inside the block and no pin reaches
 it, so the SRAMs have no test access from the chip.
@@ -374,21 +388,21 @@ layout's fill rules after the ECO stage. The fill is kept off the SRAMs on
 Metal1 to Metal4 and stays inside the core, out of the die margin. Decap
 cells fill the rows and bring Activ to the kit's minimum. TopMetal2 is
 empty, so the chip must fill it to its global minimum of 25%. The table gives the kit's global density limits and the
-block's density as measured on the release 1.2 layout by the kit's density
-deck in sign-off's DRC check (run r23).
+block's density as measured on the release 1.3 layout by the kit's density
+deck in sign-off's DRC check (run r26).
 
 .. table:: Density per layer
 
    ============ =========== =========== ==========
    Layer        Minimum (%) Maximum (%) Block (%)
    ============ =========== =========== ==========
-   Activ        35          55          38.61
-   GatPoly      15          none        24.40
-   Metal1       35          60          40.96
-   Metal2       35          60          37.62
-   Metal3       35          60          35.92
-   Metal4       35          60          42.65
-   Metal5       35          60          46.44
+   Activ        35          55          38.58
+   GatPoly      15          none        24.24
+   Metal1       35          60          40.90
+   Metal2       35          60          37.17
+   Metal3       35          60          36.10
+   Metal4       35          60          42.21
+   Metal5       35          60          46.14
    TopMetal1    25          70          37.77
    TopMetal2    25          70          0.00
    ============ =========== =========== ==========
@@ -438,3 +452,73 @@ metal fill spacing of Metal1 to Metal5 (0.42 um, MFil.c) and the GatPoly
 and Activ fill spacings (1.1 um, GFil.d and AFil.c), and leaves the pins
 free for the chip's router. The chip's TopMetal2 straps and TopMetal2 fill
 may cross the block freely.
+
+14 Spares and revision
+======================
+
+The block holds 34 groups of spare cells in its base layers, for a later
+functional change in metal alone (specification, section 9.4). Each group
+has two scan reset flops, a clock gate, a multiplexer, two NAND2, two NOR2,
+two inverters, an AOI21, an OAI21, an XOR2, a buffer, a hold delay cell and
+an antenna diode, with five tie-low and one tie-high cell for their inputs.
+The spares take 10,919 um2, 1.34% of the standard-cell area, and are named
+``spare_NN_ROLE``. ``make spares`` lists each group with its cells and place
+and the nearest ``core_clk`` leaf with a free load slot.
+
+The revision byte of ``ID`` (0x01, read as 0x544E5201) comes from eight
+tie pairs, ``u_apb_regs.u_revision.g_bit[i].u_high`` and ``u_low``, each
+placed beside the gate that reads it.
+
+A metal-only change follows these steps.
+
+1. The new RTL is synthesized, and the cones of the changed registers are
+   mapped onto spare cells of the nearest groups by hand or script. The
+   revision is changed by moving each bit's read connection to the other
+   cell of its pair.
+2. On the final database, the touched nets are disconnected from their tie
+   cells and connected to the new drivers and loads. No cell is added,
+   moved or resized, since the base layers are frozen.
+3. The touched nets are routed again incrementally, with the wires of the
+   other nets left in place, and antenna misses are mended with the spare
+   diodes.
+4. A spare flop takes its clock from the group's nearest leaf with a free
+   slot, as listed by ``make spares``, and hold misses are mended with the
+   spare delay cells.
+5. Sign-off runs with a ``[frozen]`` table against this release's layout,
+   with ``base_layers`` kept, and with the new RTL as the reference of the
+   equiv and rtl checks.
+
+15 Electromigration
+===================
+
+``make em`` judges every segment and via of ``VDD`` and ``VSS`` in
+sign-off's IR run against the DC average current limit of the technology
+LEF, with the widths and cut counts of the final DEF, and the currents
+scaled to the fast corner. The cut limits are read as milliamperes per cut.
+The scale is the measured ratio of the block's supply current at the fast
+corner (1.32 V) to that at the typical corner (1.2 V) in the workload,
+1.132. The table gives the worst ratio of current to limit per layer, from
+the record run r26.
+
+.. table:: Supply grid, worst ratio to the DC limit at the fast corner
+
+   ==================== =========
+   Layer                Ratio
+   ==================== =========
+   Metal1 (cell pins)   0.269
+   Via1 to Via3         0.021
+   Metal4 (SRAM pins)   0.015
+   Via4                 0.033
+   Metal5               0.011
+   TopVia1              0.015
+   TopMetal1            0.004
+   ==================== =========
+
+The SRAM connections, judged with the rest, reach 0.033 (Via4 onto the
+Metal4 pins). As a stand-in for signal wires, the average current in one
+direction of every clock net and of the 200 nets of highest toggle rate
+times capacitance is held to the DC limit of its narrowest wire and of one
+cut of its smallest via. The worst clock net reaches 0.102 and the worst
+active net 0.043. RMS and peak current limits are not checked, because the
+kit's views give none.
+
