@@ -23,7 +23,21 @@ gives the sign-off run that made its figures.
                            layout of a198801 (recorded in r22)
    ======= ======== ====== =====================================================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 is a base-layer release. It keeps the function, the ports, the
+outline, the pins, the SRAM placement and the clock structure of release
+1.2, and adds 34 spare groups and a revision field of eight tie pairs
+(specification, sections 9.4 and 9.5), an electromigration check
+(``make em``), and transition limits of 1.4 ns on data nets and 0.21 ns on
+clock nets, which the flow repairs to. Its layout is that of commit
+5754df8, whose record run r26 gave SIGNOFF OPEN with TM2.c the only open
+item and wrote ``runs/signoff.csv``. The targets table and the open items
+are in the README, and the records are ``runs/r25_spares.rst`` and
+``runs/r26_record.rst``. The release run from a clean checkout is r27.
+
+2 Release 1.2
 =============
 
 Release 1.2 is commit bbed9f9. It designs the ``core_clk`` and ``apb_clk``
@@ -72,7 +86,7 @@ cells between and below them, and the TopMetal1 supply straps:
 .. image:: images/tnr_routed.png
    :width: 600
 
-2 Release 1.1.1
+3 Release 1.1.1
 ===============
 
 Release 1.1.1 is commit cf21298. It keeps the RTL, the outline and the
@@ -134,7 +148,7 @@ The testbench changed as follows.
   kept through an APB reset from the reset pin, and states the set that a
   reload delivers after an APB reset during it.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is commit 198446d. It keeps the RTL, the outline, the pins, the
@@ -176,7 +190,7 @@ commits. The repository holds no release tags.
    planted faults caught              all              5 of 5                       r17
    ================================== ================ ============================ ======
 
-3.1 Targets of release 1.1
+4.1 Targets of release 1.1
 --------------------------
 
 The plan of release 1.1 set the targets below against release 1.0.1. Each
@@ -211,7 +225,7 @@ The missed targets of release 1.1, with their best figures and limits, were
 listed in its README. Those that release 1.2 did not close are in the
 README again.
 
-3.2 Changes since release 1.0.1
+4.2 Changes since release 1.0.1
 -------------------------------
 
 - Timing after routing, the ECO and the views use the extraction that
