@@ -49,7 +49,8 @@ cap fill the farthest points.
 ===================
 
 With the maximum transition of 1.4 ns on data nets, repair kept every data
-pin within it (worst 1.35 ns, sign-off's electrical check). The release 1.2
+pin within it (worst 1.35 ns in step A and 1.377 ns, on a reset pin, in
+step B, sign-off's electrical check). The release 1.2
 tree left 61 clock drivers above 0.21 ns at the slow corner, up to 0.41 ns
 on the mids below clock gates, which drive up to eight leaves over 200 to
 400 um. Sign-off does not judge the clock-path limit of the constraints, so

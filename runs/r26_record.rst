@@ -64,10 +64,13 @@ that of ``make spares``, both copied unchanged.
    stall path setup, slow / fast              +1.142 / +3.148 ns
    stall path hold, slow / fast               +0.519 / +0.182 ns
    stall path worst transition, slow / fast   1.041 / 0.488 ns
+   largest data transition, slow              1.377 ns (a reset pin)
    SRAM clock lead, fast / slow               0.339 to 0.388 / 0.920 to 0.968 ns
    ========================================== ==================================
 
-The stall path figures are ``make report-stall`` on the final DEF and the
+``runs/r26_paths.txt`` gives the worst setup and hold path and the worst
+transition and capacitance of each mode and corner, written by
+``scripts/path_excerpts.py`` from r26's timing reports. The stall path figures are ``make report-stall`` on the final DEF and the
 SRAM leads ``make report-clock``. The largest distance from a logic cell is
 that of a repair buffer of the crossing bus inside the channel's blockage,
 and from a register that of a crossing-bus entry register inside its fence,
