@@ -21,6 +21,9 @@ gives the sign-off run that made its figures.
    1.1.1   cf21298  r19    testbench closure, layout of release 1.1
    1.2     bbed9f9  r24    clock structure from the floorplan, APB clock gates,
                            layout of a198801 (recorded in r22)
+   1.3     9d44811  r27    spare cells, revision in metal, electromigration,
+                           transition limits, layout of 5754df8 (recorded in
+                           r26)
    ======= ======== ====== =====================================================
 
 1 Release 1.3
@@ -31,11 +34,16 @@ outline, the pins, the SRAM placement and the clock structure of release
 1.2, and adds 34 spare groups and a revision field of eight tie pairs
 (specification, sections 9.4 and 9.5), an electromigration check
 (``make em``), and transition limits of 1.4 ns on data nets and 0.21 ns on
-clock nets, which the flow repairs to. Its layout is that of commit
-5754df8, whose record run r26 gave SIGNOFF OPEN with TM2.c the only open
-item and wrote ``runs/signoff.csv``. The targets table and the open items
-are in the README, and the records are ``runs/r25_spares.rst`` and
-``runs/r26_record.rst``. The release run from a clean checkout is r27.
+clock nets, which the flow repairs to. Release 1.3 is commit 9d44811. Its
+layout is that of commit 5754df8, whose record run r26 gave SIGNOFF OPEN
+with TM2.c the only open item and wrote ``runs/signoff.csv``. Run r27 built
+it from a clean checkout of 9d44811 with ``make signoff
+SIGNOFF_ARGS=--release``: 31 checks passed, the rebuilt views equal the
+committed ones, the record matched 16 of 16 items, the planted faults were
+caught 24 of 24, and the DRC check failed on TM2.c alone, so the release
+verdict is SIGNOFF FAIL with that one open item. The targets table and the
+open items are in the README, and the records are ``runs/r25_spares.rst``,
+``runs/r26_record.rst`` and ``runs/r27_release.rst``.
 
 2 Release 1.2
 =============

@@ -45,6 +45,7 @@ tree. Cells count standard cells and SRAMs.
    r24    69a4201, release 1.2 at bbed9f9         release run     +0.541   0        +0.103   none       1 open 799,269     40,946
    r25    5150b9e, flows to 5754df8               4 to 5 checks   +0.692   0        +0.092   none       n/a    813,067     42,332
    r26    5150b9e, candidate 1.3 at 5754df8       sign-off OPEN   +0.692   0        +0.092   none       1 open 813,067     42,332
+   r27    5150b9e, release 1.3 at 9d44811         release run     +0.692   0        +0.092   none       1 open 813,067     42,332
    ====== ======================================= =============== ======== ======== ======== ========== ====== =========== ========
 
 In r04 the hold figure is at the fast corner, and the overflow column counts
@@ -65,9 +66,10 @@ Records: ``r01_first_synthesis.rst`` (r01 and r02), ``r03_first_placement.rst``,
 ``r17_release.rst`` (r16 and r17), ``r19_release.rst`` (r18 and r19),
 ``r20_activity.rst``, ``r22_record.rst`` (r21 and r22),
 ``r23_tree_power.rst``, ``r24_release.rst``, ``r25_spares.rst`` and
-``r26_record.rst`` (with ``r26_em.txt`` and ``r26_spares.txt``).
+``r26_record.rst`` (with ``r26_em.txt``, ``r26_spares.txt`` and
+``r26_paths.txt``) and ``r27_release.rst``.
 The figures in ``signoff.csv`` were written by the sign-off command's
-``--record`` in r26, on the layout of 5754df8. For release 1.2 they came
+``--record`` in r26, on the layout of 5754df8, and compared in r27. For release 1.2 they came
 from r22, on the layout of a198801, and were compared in r24. Before
 release 1.2 they came from r16, on the layout
 of be87003, and were compared in r17 and r19. r18 ran the functional checks alone, on the
@@ -99,5 +101,8 @@ commit alone.
                               24, and TM2.c is open
    1.2     bbed9f9  r24       SIGNOFF FAIL with ``--release``: 31 checks passed,
                               faults 24 of 24, and TM2.c is open (r22 without
+                              ``--release``: SIGNOFF OPEN)
+   1.3     9d44811  r27       SIGNOFF FAIL with ``--release``: 31 checks passed,
+                              faults 24 of 24, and TM2.c is open (r26 without
                               ``--release``: SIGNOFF OPEN)
    ======= ======== ========= ====================================================
