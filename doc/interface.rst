@@ -195,17 +195,24 @@ fourth edge.
 6.1 Register map
 ----------------
 
-The registers below are mapped. Reset values apply after an APB reset.
+The registers below are mapped. Reset values apply after an APB reset. The
+map is that of revision 0x02 (release 1.3.1). Revision 0x01 (release 1.3 and
+earlier) reads ``ID`` as 0x544E5201 and has neither ``CTRL.CLEAR_REFUSED`` nor
+``STATUS.COMMIT_REFUSED``: there the write bit is ignored and the status bit
+reads as 0.
 
 .. table:: Register map
 
    ======== ================= ====== =========== =============================================
    Offset   Name              Access Reset       Fields
    ======== ================= ====== =========== =============================================
-   0x000    ``ID``            R      0x544E5201  block identifier and revision
-   0x004    ``CTRL``          W      0           [0] ``COMMIT``, write 1 to commit the settings
+   0x000    ``ID``            R      0x544E5202  block identifier and revision
+   0x004    ``CTRL``          W      0           [0] ``COMMIT``, write 1 to commit the settings,
+                                                 [1] ``CLEAR_REFUSED``, write 1 to clear
+                                                 ``COMMIT_REFUSED``
    0x008    ``STATUS``        R      see below   [0] ``BUSY``, [1] ``CUR_FRAMING``,
-                                                 [2] ``FWD_FRAMING``, [3] ``LTR_FRAMING``
+                                                 [2] ``FWD_FRAMING``, [3] ``LTR_FRAMING``,
+                                                 [4] ``COMMIT_REFUSED``
    0x00C    ``NOISE_K``       RW     0x00000040  [7:0] noise setting k
    0x010    ``FWD_WEIGHT0``   RW     0x0A0C0E10  forward weights 0 to 3
    0x014    ``FWD_WEIGHT1``   RW     0x02040608  forward weights 4 to 7
@@ -237,6 +244,18 @@ clears the synchronizers. A ``STATUS`` read that completes before the sixth
 ``apb_clk`` edge after the APB reset pin rises may therefore return 0 for the
 framing bits and for a ``BUSY`` that the core holds high, and later reads
 show the core's status again.
+
+``COMMIT_REFUSED`` is sticky and lets software that never sees
+``apb_pslverr`` find a refused commit. It is set at the ``apb_clk`` edge that
+completes a refused commit, which is the transfer that completes with
+``apb_pslverr`` high because ``BUSY`` was high, so every ``STATUS`` read
+that completes after that edge returns it as 1. A ``CTRL`` write with bit 1
+high clears it at the edge that completes the write, and a write with bit 1
+low leaves it as it is. A ``CTRL`` write with both bits high that is refused
+sets the flag, since set takes priority over clear, and one that is accepted
+commits and clears it. A write with bit 1 alone is no commit, so it is never
+refused. An APB reset clears the flag and a core reset does not. The flag
+was added in revision 0x02 without any change to ``apb_pslverr``.
 
 6.2 Settings transfer
 ---------------------
@@ -378,6 +397,15 @@ resource.
    APB transfer set up while the APB domain is in     held in its access phase, and completed and
    reset                                              performed at the fourth ``apb_clk`` edge after
                                                       the reset pin rises (section 6)
+   refused commit with bit 1 high in the same write   ``COMMIT_REFUSED`` is set, since set takes
+                                                      priority over clear (6.1)
+   accepted commit with bit 1 high                    the commit is taken and ``COMMIT_REFUSED`` is
+                                                      cleared at the same edge (6.1)
+   APB reset asserted in the cycle in which a refused the transfer is not performed, so
+   commit would complete                              ``apb_pslverr`` is not seen and
+                                                      ``COMMIT_REFUSED`` reads 0 after the reset
+   core reset while ``COMMIT_REFUSED`` is set         the flag stays set, and only a clear or an
+                                                      APB reset clears it
    ``STATUS`` read after an APB reset                 a read that completes before the sixth
                                                       ``apb_clk`` edge after the reset pin rises may
                                                       return 0 for the framing bits and ``BUSY``, and
