@@ -408,13 +408,44 @@ proc clock_of {iterm} {
   return none
 }
 
+# Spares that a change in metal took, one a line with free text after the
+# name. Their flops count as scan flops and may stay off the chains.
+set used_spares [dict create]
+set used_file ""
+if {[info exists ::env(SCAN_USED_SPARES)]} {
+  set used_file [string trim $::env(SCAN_USED_SPARES)]
+}
+if {$used_file ne ""} {
+  if {[catch {open $used_file} handle]} {
+    puts "scan check: no used spare list at '$used_file'"
+    exit 1
+  }
+  while {[gets $handle line] >= 0} {
+    regsub {#.*$} $line "" line
+    set name [lindex [regexp -inline {\S+} $line] 0]
+    if {$name eq ""} {
+      continue
+    }
+    if {[$block findInst $name] eq "NULL" || ![string match $::env(SPARE_PREFIX)* $name]} {
+      puts "scan check: used spare $name of $used_file is no spare cell of the DEF"
+      exit 1
+    }
+    dict set used_spares $name 1
+  }
+  close $handle
+}
+
 set scan_flops [dict create]
 set spares_skipped 0
+set used_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
     continue
   }
-  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+  if {[dict exists $used_spares [$inst getName]]} {
+    lappend used_flops [$inst getName]
+    dict set scan_flops [$inst getName] 0
+  } elseif {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
     incr spares_skipped
   } else {
     dict set scan_flops [$inst getName] 0
@@ -448,6 +479,10 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
       break
     }
     set inst [lindex $next 0]
+    if {![dict exists $scan_flops [$inst getName]]} {
+      lappend chain_faults "chain $chain: spare flop [$inst getName] is on the chain"
+      break
+    }
     if {[dict get $scan_flops [$inst getName]]} {
       lappend chain_faults "chain $chain loops at [$inst getName]"
       break
@@ -473,9 +508,13 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
 
 set unchained 0
 dict for {name stitched} $scan_flops {
-  if {!$stitched} {
+  if {!$stitched && $name ni $used_flops} {
     incr unchained
   }
+}
+if {$used_file ne ""} {
+  set on_chains [llength [lmap name $used_flops {expr {[dict get $scan_flops $name] ? 1 : [continue]}}]]
+  puts "scan check: [llength $used_flops] used spares counted as scan flops, $on_chains of them on a chain"
 }
 
 set clock_lengths [dict create]

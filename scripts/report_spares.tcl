@@ -37,6 +37,17 @@ set clock_fanout [setting SPARES_CLOCK_FANOUT 8]
 set fences       [setting SPARES_FENCES "xbus_entry xbus_exit"]
 set distance_aim [setting SPARES_DISTANCE_AIM 200]
 set share_aim    [setting SPARES_SHARE_AIM "1.0 1.5"]
+set used_file    [setting SPARES_USED]
+
+# Taps for a flag near the APB registers
+set apb_block    [setting SPARES_APB_BLOCK u_apb_regs]
+set apb_clock    [setting SPARES_APB_CLOCK apb_clk]
+set apb_sync     [setting SPARES_APB_RESET_SYNC u_apb_reset_sync]
+set tap_groups   [setting SPARES_TAP_GROUPS 6]
+set tap_leaves   [setting SPARES_TAP_LEAVES 3]
+set tap_flop     [setting SPARES_TAP_FLOP sg13g2_sdfrbpq_1]
+set clock_limit  [setting SPARES_CLOCK_LIMIT 0.21]
+set data_limit   [setting SPARES_DATA_LIMIT 1.4]
 
 set prefix       [setting SPARE_PREFIX]
 set spare_cells  [setting SPARE_CELLS]
@@ -60,6 +71,9 @@ if {![file readable $db_file]} {
 }
 if {![file readable $netlist_file]} {
   fail "no netlist at '$netlist_file'"
+}
+if {$used_file ne "" && (![file isfile $used_file] || ![file readable $used_file])} {
+  fail "no used spare list at '$used_file'"
 }
 
 # ----------------------------------------------------------------------------
@@ -255,9 +269,82 @@ switch $fault {
   spare_unfixed {
     [spare_cell ${prefix}20_mux] setPlacementStatus PLACED
   }
+  revision_next {
+    connect_readers [output_net [revision_cell 0 high]] [output_net [revision_cell 0 low]]
+    connect_readers [output_net [revision_cell 1 low]] [output_net [revision_cell 1 high]]
+  }
+  used_ring {
+    # A flop and two inverters of one group wired as a ring, the flop
+    # clocked and reset like the APB reset synchronizer and an APB register
+    set ring ${prefix}[setting SPARES_FAULT_GROUP 27]
+    set flop [spare_cell ${ring}_flop0]
+    set sync_flop ""
+    set reset_net ""
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+      set name [plain [$inst getName]]
+      if {[string match "${apb_sync}.u_sync.second_stage*" $name]} {
+        set sync_flop $inst
+      } elseif {$reset_net eq "" && [string match "${apb_block}.*" $name] && [$inst findITerm RESET_B] ne "NULL"} {
+        set reset_net [[$inst findITerm RESET_B] getNet]
+      }
+    }
+    if {$sync_flop eq "" || $reset_net eq "" || $reset_net eq "NULL"} {
+      fail "fault $fault: no last stage of $apb_sync or no reset of $apb_block"
+    }
+    reconnect $flop CLK [[$sync_flop findITerm CLK] getNet]
+    reconnect $flop RESET_B $reset_net
+    set ring_q [odb::dbNet_create $block fault_ring_q]
+    set ring_inv0 [odb::dbNet_create $block fault_ring_inv0]
+    set ring_inv1 [odb::dbNet_create $block fault_ring_inv1]
+    reconnect $flop Q $ring_q
+    reconnect [spare_cell ${ring}_inv0] A $ring_q
+    reconnect [spare_cell ${ring}_inv0] Y $ring_inv0
+    reconnect [spare_cell ${ring}_inv1] A $ring_inv0
+    reconnect [spare_cell ${ring}_inv1] Y $ring_inv1
+    reconnect $flop D $ring_inv1
+  }
   default {
     fail "unknown fault '$fault'"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+
+# One cell a line, its name first. A token tied=PIN,PIN in the rest of the
+# line names the pins that stay on their tie net.
+set used [dict create]
+if {$used_file ne ""} {
+  set handle [open $used_file]
+  set number 0
+  while {[gets $handle line] >= 0} {
+    incr number
+    regsub {#.*$} $line "" line
+    if {![regexp {^\s*(\S+)\s*(.*?)\s*$} $line -> name rest]} {
+      continue
+    }
+    set tied {}
+    foreach {all pins} [regexp -all -inline {(?:^|\s)tied=(\S+)} $rest] {
+      lappend tied {*}[split $pins ,]
+    }
+    set inst [$block findInst $name]
+    if {[dict exists $used $name]} {
+      broken "used spare $name is listed twice in $used_file (line $number)"
+    } elseif {$inst eq "NULL"} {
+      broken "used spare $name (line $number of $used_file) is not in $db_file"
+    } elseif {![regexp "^[string map {. \\.} $prefix]\\d\\d_" $name]} {
+      broken "used spare $name (line $number of $used_file) is no spare cell"
+    } else {
+      dict set used $name [list $inst $tied $rest]
+    }
+  }
+  close $handle
+}
+
+proc spare_only {inst} {
+  set name [$inst getName]
+  return [expr {[string match ${::prefix}* $name] && ![dict exists $::used $name]}]
 }
 
 # ----------------------------------------------------------------------------
@@ -280,8 +367,7 @@ foreach port $clock_ports {
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [dict exists $tree_cells $inst] ||
-          [string match ${prefix}* [$inst getName]]} {
+      if {![$iterm isInputSignal] || [dict exists $tree_cells $inst] || [spare_only $inst]} {
         continue
       }
       set kind [kind_of [$inst getMaster]]
@@ -320,7 +406,7 @@ foreach entry $core_tree {
     }
     incr loads
     set master [[$iterm getInst] getMaster]
-    if {[kind_of $master] eq "register" && ![string match ${prefix}* [[$iterm getInst] getName]] &&
+    if {[kind_of $master] eq "register" && ![spare_only [$iterm getInst]] &&
         [[$iterm getMTerm] getName] in $register_clocks([$master getName])} {
       incr registers
     }
@@ -402,6 +488,84 @@ proc place_kind {x0 y0 x1 y1} {
     }
   }
   return "open area"
+}
+
+# Spare tie cell on a net, of any group
+proc spare_tie {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] &&
+        [regexp "^[string map {. \\.} $::prefix]\\d\\d_tie_(low|high)\\d+\$" [[$iterm getInst] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A used cell reads no spare tie net except on the pins that it keeps tied,
+# drives a load, and takes its clock from a tree
+proc used_problems {inst} {
+  lassign [dict get $::used [$inst getName]] inst tied
+  set name [$inst getName]
+  set problems {}
+  set pins [lmap mterm [[$inst getMaster] getMTerms] {$mterm getName}]
+  foreach pin $tied {
+    if {$pin ni $pins} {
+      lappend problems "used spare $name keeps tied=$pin, a pin that it lacks"
+    }
+  }
+  set outputs 0
+  set driving 0
+  foreach iterm [$inst getITerms] {
+    if {![is_signal $iterm]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+      if {$net ne "NULL" && ([llength [other_pins $net $iterm]] > 0 || [llength [$net getBTerms]] > 0)} {
+        incr driving
+      }
+      continue
+    }
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {$net eq "NULL"} {
+      lappend problems "used spare [pin_name $iterm] is open"
+      continue
+    }
+    set tie [spare_tie $net]
+    if {$pin in $tied} {
+      if {$tie eq ""} {
+        lappend problems "used spare [pin_name $iterm] is kept tied= but lies on net [plain [$net getName]], no spare tie net"
+      }
+      continue
+    }
+    if {$tie ne ""} {
+      lappend problems "used spare [pin_name $iterm] is still on the tie net [plain [$net getName]] of $tie"
+      continue
+    }
+    if {$pin eq "CLK"} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![dict exists $::tree_cells $driver]} {
+        lappend problems "used spare [pin_name $iterm] on net [plain [$net getName]], no leaf net of the [join $::clock_ports { or }] tree"
+      }
+    }
+  }
+  if {$outputs > 0 && $driving == 0} {
+    lappend problems "used spare $name drives no load"
+  }
+  return $problems
 }
 
 set group_centres {}
@@ -496,6 +660,10 @@ dict for {group cells} [lsort -stride 2 -index 0 $groups] {
     }
     set master [$inst getMaster]
     set diode [expr {[$master getType] eq "CORE_ANTENNACELL" || [string match *antenna* [$master getName]]}]
+    if {[dict exists $used [$inst getName]]} {
+      lappend problems {*}[used_problems $inst]
+      continue
+    }
     if {[$master findMTerm SCD] ne "NULL"} {
       lappend spare_flops $inst
     }
@@ -619,7 +787,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   set name [$inst getName]
-  if {[string match ${prefix}* $name]} {
+  if {[spare_only $inst]} {
     continue
   }
   if {[string match $revision_pattern $name]} {
@@ -979,6 +1147,433 @@ foreach flop $spare_flops {
 }
 
 # ----------------------------------------------------------------------------
+# Taps near the APB register block
+# ----------------------------------------------------------------------------
+
+# APB block centroid
+set apb_count 0
+set apb_x 0.0
+set apb_y 0.0
+foreach inst [$block getInsts] {
+  if {[string match "${apb_block}.*" [plain [$inst getName]]]} {
+    lassign [centre $inst] x y
+    set apb_x [expr {$apb_x + $x}]
+    set apb_y [expr {$apb_y + $y}]
+    incr apb_count
+  }
+}
+set tap_rows {}
+set gated_rows {}
+set apb_resets 0
+set clock_rc {}
+set reset_rc {}
+if {$apb_count == 0} {
+  broken "no cell of $apb_block in $db_file, so no taps near it"
+} else {
+  set apb_centre [list [expr {round($apb_x / $apb_count)}] [expr {round($apb_y / $apb_count)}]]
+}
+
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list $x $y]
+  }
+  return [centre [$iterm getInst]]
+}
+
+# {pin distance} of the pin of a net nearest to a point
+proc nearest_pin {net point} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {![is_signal $iterm]} {
+      continue
+    }
+    set reach [distance [pin_point $iterm] $point]
+    if {$best eq "" || $reach < [lindex $best 1]} {
+      set best [list $iterm $reach]
+    }
+  }
+  return $best
+}
+
+proc sink_count {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# APB clock tree, with the gate above each cell
+set apb_leaves {}
+set apb_counts [dict create cells 0 gates 0 leaves 0 gated 0]
+set apb_port [$block findBTerm $apb_clock]
+if {$apb_port eq "NULL" || [$apb_port getNet] eq "NULL"} {
+  broken "no ungated $apb_clock clock tree leaf in $db_file: no clock port $apb_clock"
+} else {
+  set apb_cells [dict create]
+  set front [list [list [$apb_port getNet] ""]]
+  while {[llength $front] > 0} {
+    lassign [lindex $front 0] net gate
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $apb_cells $inst] || [spare_only $inst]} {
+        continue
+      }
+      set kind [kind_of [$inst getMaster]]
+      set lib_pin [get_lib_pins -quiet */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]]
+      if {$kind ni {buffer inverter gate} ||
+          ($kind eq "gate" && ($lib_pin eq "" || ![get_property $lib_pin is_clock]))} {
+        continue
+      }
+      dict set apb_cells $inst [list $kind $gate]
+      set output [output_net $inst]
+      if {$output ne "NULL"} {
+        lappend front [list $output [expr {$kind eq "gate" ? [plain [$inst getName]] : $gate}]]
+      }
+    }
+  }
+  dict for {inst entry} $apb_cells {
+    lassign $entry kind gate
+    set net [output_net $inst]
+    dict incr apb_counts cells
+    if {$kind eq "gate"} {
+      dict incr apb_counts gates
+    }
+    if {$kind eq "gate" || $net eq "NULL"} {
+      continue
+    }
+    set leaf_registers 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [kind_of $master] eq "register" && ![spare_only [$iterm getInst]] &&
+          [[$iterm getMTerm] getName] in $register_clocks([$master getName])} {
+        incr leaf_registers
+      }
+    }
+    set loads [sink_count $net]
+    if {$leaf_registers > 0} {
+      dict incr apb_counts leaves
+      dict incr apb_counts gated [expr {$gate ne ""}]
+    }
+    if {$leaf_registers > 0 && $loads < $clock_fanout} {
+      lappend apb_leaves [list $inst $net $loads $gate]
+    }
+  }
+  if {[llength [lsearch -all -index 3 -exact $apb_leaves ""]] == 0} {
+    broken "no ungated $apb_clock clock tree leaf in $db_file with fewer than $clock_fanout loads"
+  }
+}
+
+# APB reset tree, through the test bypass mux at its root
+set reset_leaves {}
+set sync_nets {}
+foreach inst [$block getInsts] {
+  if {[string match "${apb_sync}.*" [plain [$inst getName]]] && [kind_of [$inst getMaster]] eq "register" &&
+      [output_net $inst] ne "NULL"} {
+    lappend sync_nets [list [output_net $inst] 0]
+  }
+}
+if {[llength $sync_nets] == 0} {
+  broken "no register of $apb_sync in $db_file, so no APB reset tree"
+}
+set reset_nets [dict create]
+set front $sync_nets
+while {[llength $front] > 0} {
+  lassign [lindex $front 0] net muxed
+  set front [lrange $front 1 end]
+  if {[dict exists $reset_nets $net]} {
+    continue
+  }
+  dict set reset_nets $net 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [spare_only $inst] || [output_net $inst] eq "NULL"} {
+      continue
+    }
+    set kind [kind_of [$inst getMaster]]
+    if {$kind in {buffer inverter}} {
+      lappend front [list [output_net $inst] $muxed]
+    } elseif {!$muxed && [string match *_mux2_* [[$inst getMaster] getName]] &&
+              [[$iterm getMTerm] getName] in {A0 A1}} {
+      lappend front [list [output_net $inst] 1]
+    }
+  }
+}
+foreach net [dict keys $reset_nets] {
+  set resets 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {RESET_B SET_B} &&
+        [kind_of [$inst getMaster]] eq "register" && ![spare_only $inst]} {
+      incr resets
+      if {[string match "${apb_block}.*" [plain [$inst getName]]]} {
+        incr apb_resets
+      }
+    }
+  }
+  if {$resets > 0 && [sink_count $net] < $clock_fanout && [net_driver $net] ne ""} {
+    lappend reset_leaves [list [net_driver $net] $net [sink_count $net] ""]
+  }
+}
+if {[llength $sync_nets] > 0 && $apb_resets == 0} {
+  broken "the reset tree of $apb_sync reaches no RESET_B pin of $apb_block"
+}
+if {[llength $sync_nets] > 0 && [llength $reset_leaves] == 0} {
+  broken "no leaf of the $apb_sync reset tree with fewer than $clock_fanout loads in $db_file"
+}
+
+# Nearest groups and their leaves
+set tap_groups_chosen {}
+if {$apb_count > 0} {
+  set ranked {}
+  foreach entry $group_centres {
+    lassign $entry group where
+    lappend ranked [list $group $where [distance $where $apb_centre]]
+  }
+  set tap_groups_chosen [lrange [lsort -integer -index 2 $ranked] 0 [expr {$tap_groups - 1}]]
+}
+set scenarios {}
+foreach entry $tap_groups_chosen {
+  lassign $entry group where
+  foreach kind {clock reset} candidates [list $apb_leaves $reset_leaves] {
+    set ranked {}
+    foreach leaf $candidates {
+      lassign $leaf inst net loads gate
+      if {$gate ne ""} {
+        continue
+      }
+      lassign [nearest_pin $net $where] pin reach
+      lappend ranked [list $group $kind $inst $net $loads $pin $reach]
+    }
+    lappend scenarios {*}[lrange [lsort -integer -index 6 $ranked] 0 [expr {$tap_leaves - 1}]]
+  }
+}
+foreach leaf $apb_leaves {
+  lassign $leaf inst net loads gate
+  if {$gate eq ""} {
+    continue
+  }
+  set best ""
+  foreach entry $tap_groups_chosen {
+    lassign $entry group where
+    set reach [lindex [nearest_pin $net $where] 1]
+    if {$best eq "" || $reach < [lindex $best 1]} {
+      set best [list $group $reach]
+    }
+  }
+  lappend gated_rows [list $inst $loads $gate {*}$best]
+}
+set gated_rows [lsort -dictionary -index 0 [lmap row $gated_rows {lreplace $row 0 0 [plain [[lindex $row 0] getName]]}]]
+
+# ----------------------------------------------------------------------------
+# Tap transitions at the slow corner
+# ----------------------------------------------------------------------------
+
+# The routed wires are extracted and scaled as in the flow's timing after
+# routing. A tap is one probe flop whose pin joins the leaf net, with a
+# wire from the net's nearest pin to the group's centre written into that
+# net's parasitics as one pi section at the flow's estimate per um.
+proc spef_part {text first last} {
+  set start [string first $first $text]
+  if {$start < 0} {
+    return ""
+  }
+  set end [string first $last $text $start]
+  return [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+}
+
+proc pin_slews {net} {
+  set worst ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+    if {$worst eq "" || $slew > [lindex $worst 0]} {
+      set worst [list $slew [pin_name $iterm]]
+    }
+  }
+  return $worst
+}
+
+# One net's parasitics, with couplings counted to ground as the timer
+# takes them, and with the probe's wire from a pin of the net when given
+proc write_net_spef {file net {near_pin ""} {kind ""} {length 0.0}} {
+  set name [plain [$net getName]]
+  if {![dict exists $::spef_index $name]} {
+    fail "tap net $name has no parasitics in the extraction"
+  }
+  set index [dict get $::spef_index $name]
+  set section [spef_part $::spef "*D_NET *$index " "*END"]
+  if {$section eq ""} {
+    fail "tap net $name has no parasitics in the extraction"
+  }
+  lassign [split $section \n] head
+  set total [lindex $head 2]
+  set conn {}
+  set caps {}
+  set resistors {}
+  set part ""
+  foreach line [lrange [split $section \n] 1 end] {
+    if {$line in {*CONN *CAP *RES}} {
+      set part $line
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    switch $part {
+      *CONN {
+        lappend conn $line
+      }
+      *CAP {
+        if {[llength $words] == 4} {
+          set node [expr {[string match "*$index:*" [lindex $words 2]] ? [lindex $words 2] : [lindex $words 1]}]
+          lappend caps [list $node [lindex $words 3]]
+        } elseif {[llength $words] == 3} {
+          lappend caps [lrange $words 1 2]
+        }
+      }
+      *RES {
+        if {[llength $words] == 4} {
+          lappend resistors [lrange $words 1 3]
+        }
+      }
+    }
+  }
+  if {$near_pin ne ""} {
+    lassign [dict get $::tap_rc $kind] ohms_per_um pf_per_um
+    set wire_c [expr {$length * $pf_per_um}]
+    set near [spef_node $near_pin]
+    set probe_node "tap_probe:[expr {$kind eq "clock" ? "CLK" : "RESET_B"}]"
+    lappend conn "*I $probe_node I *D $::tap_flop"
+    lappend caps [list $near [expr {$wire_c / 2}]] [list $probe_node [expr {$wire_c / 2}]]
+    lappend resistors [list $near $probe_node [expr {max($length * $ohms_per_um, 1e-3)}]]
+    set total [expr {$total + $wire_c}]
+  }
+  set used_names [dict create $index 1]
+  foreach item [concat $conn $caps $resistors] {
+    foreach {all number} [regexp -all -inline {\*(\d+)(?::|\s|$)} $item] {
+      dict set used_names $number 1
+    }
+  }
+  set handle [open $file w]
+  puts -nonewline $handle $::spef_header
+  puts $handle "*NAME_MAP"
+  foreach number [lsort -integer [dict keys $used_names]] {
+    if {[dict exists $::spef_names $number]} {
+      puts $handle "*$number [dict get $::spef_names $number]"
+    }
+  }
+  puts $handle "\n*D_NET *$index $total\n*CONN"
+  puts $handle [join $conn \n]
+  puts $handle "*CAP"
+  set count 0
+  foreach cap $caps {
+    puts $handle "[incr count] [join $cap { }]"
+  }
+  puts $handle "*RES"
+  set count 0
+  foreach resistor $resistors {
+    puts $handle "[incr count] [join $resistor { }]"
+  }
+  puts $handle "*END"
+  close $handle
+}
+
+proc spef_node {iterm} {
+  set inst [plain [[$iterm getInst] getName]]
+  if {![dict exists $::spef_index $inst]} {
+    fail "tap pin [pin_name $iterm] has no name in the extraction"
+  }
+  return "*[dict get $::spef_index $inst]:[[$iterm getMTerm] getName]"
+}
+
+set tap_folder [file rootname $report_file]_taps
+if {[llength $scenarios] > 0} {
+  source flow/common.tcl
+  read_constraints $::env(FUNC_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  read_wire_values
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  file delete -force $tap_folder
+  file mkdir $tap_folder
+  extract_for_timing $::env(EXTRACTION_RULES)
+  write_spef $tap_folder/extracted.spef
+  scale_spef_capacitance $tap_folder/extracted.spef $tap_folder/slow.spef [dict get $::env(EXTRACTION_CAP_SCALE) slow]
+  read_spef $tap_folder/slow.spef
+  set handle [open $tap_folder/slow.spef]
+  set spef [read $handle]
+  close $handle
+  file delete $tap_folder/extracted.spef $tap_folder/slow.spef
+
+  set spef_header [string range $spef 0 [expr {[string first "*NAME_MAP" $spef] - 1}]]
+  set spef_names [dict create]
+  set spef_index [dict create]
+  foreach {all index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} [spef_part $spef "*NAME_MAP" "\n*PORTS"]] {
+    dict set spef_names $index $name
+    dict set spef_index [string map {\\ {}} $name] $index
+  }
+  set corner [sta::cmd_corner]
+  set clock_rc [list [expr {[est::wire_clk_resistance $corner] * 1e-6}] [expr {[est::wire_clk_capacitance $corner] * 1e6}]]
+  set reset_rc [list [expr {[est::wire_signal_resistance $corner] * 1e-6}] [expr {[est::wire_signal_capacitance $corner] * 1e6}]]
+
+  set probe_master [$db findMaster $tap_flop]
+  if {$probe_master eq "NULL"} {
+    fail "no view of the tap flop $tap_flop"
+  }
+  set probe [odb::dbInst_create $block $probe_master tap_probe]
+  set probe_caps [dict create]
+  foreach {kind pin} {clock CLK reset RESET_B} {
+    set lib_pin [get_lib_pins -quiet */$tap_flop/$pin]
+    if {$lib_pin eq ""} {
+      fail "no Liberty pin $pin of the tap flop $tap_flop"
+    }
+    dict set probe_caps $kind [get_property $lib_pin capacitance]
+  }
+
+  set tap_rc [dict create clock $clock_rc reset $reset_rc]
+  set before [dict create]
+  foreach scenario $scenarios {
+    lassign $scenario group kind inst net loads pin reach
+    if {![dict exists $before $net]} {
+      dict set before $net [pin_slews $net]
+      write_net_spef $tap_folder/[plain [$net getName]].spef $net
+    }
+  }
+
+  foreach scenario $scenarios {
+    lassign $scenario group kind inst net loads pin reach
+    set group_centre [lindex [lsearch -inline -index 0 $group_centres $group] 1]
+    set probe_pin [$probe findITerm [expr {$kind eq "clock" ? "CLK" : "RESET_B"}]]
+    $probe setLocation [lindex $group_centre 0] [lindex $group_centre 1]
+    $probe setPlacementStatus PLACED
+    set touched [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $probe_pin connect $net
+    set name [plain [$net getName]]
+    write_net_spef $tap_folder/${name}_$group.spef $net $pin $kind [um $reach]
+    read_spef $tap_folder/${name}_$group.spef
+    set after [pin_slews $net]
+    $probe_pin disconnect
+    read_spef $tap_folder/$name.spef
+    set again [pin_slews $net]
+    $net setDoNotTouch $touched
+    if {abs([lindex $again 0] - [lindex [dict get $before $net] 0]) > 0.001} {
+      broken [format "tap net %s reads %.3f ns with its own extraction rewritten, %.3f ns before" \
+        $name [lindex $again 0] [lindex [dict get $before $net] 0]]
+    }
+    lassign [dict get $tap_rc $kind] ohms_per_um pf_per_um
+    set limit [expr {$kind eq "clock" ? $clock_limit : $data_limit}]
+    lappend tap_rows [list $group $kind $inst $net $loads [um $reach] [lindex [dict get $before $net] 0] \
+      [lindex $after 0] [lindex $after 1] $limit [expr {[um $reach] * $pf_per_um * 1000}]]
+  }
+  odb::dbInst_destroy $probe
+}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
@@ -1131,9 +1726,126 @@ say ""
 say [format "%d spare flops (cells with an SCD pin and the prefix %s), %d of them off every" \
   [llength $spare_flops] $prefix $unchained]
 say "scan chain with SCD and SCE tied low and Q open."
+if {[dict size $used] > 0} {
+  say "Used spares are left out of these and checked in section 8."
+}
 say ""
 
-say "7 Result"
+say "7 Taps near the APB register block"
+say ""
+if {$apb_count > 0} {
+  lassign $apb_centre x y
+  say [format "The %d cells named %s.* have their centroid at %s, %s um. The %d groups nearest" \
+    $apb_count $apb_block [point $x] [point $y] [llength $tap_groups_chosen]]
+  say "to it by x plus y from the group's centre are taken, each with its $tap_leaves nearest leaves of the"
+} else {
+  say "No cell of $apb_block was found, so no group is taken. Each group would get its $tap_leaves nearest"
+  say "leaves of the"
+}
+say "$apb_clock tree and of the $apb_sync reset tree that have fewer than $clock_fanout loads. A clock leaf"
+say "is a buffer or inverter of the tree that drives register clock pins with no clock gate between"
+say "it and the port, so a flag clocked there sees every cycle. A reset leaf is a net of the tree"
+say "from the synchronizer's flops through its bypass mux, buffers and inverters that drives reset"
+say [format "pins of registers. The %s tree has %d cells, %d of them clock gates, and %d leaves, %d of" \
+  $apb_clock [dict get $apb_counts cells] [dict get $apb_counts gates] [dict get $apb_counts leaves] \
+  [dict get $apb_counts gated]]
+say [format "them gated. %d leaves are ungated with fewer than %d loads. The reset tree has %d nets, %d" \
+  [llength [lsearch -all -index 3 -exact $apb_leaves ""]] $clock_fanout [dict size $reset_nets] [llength $reset_leaves]]
+say [format "of them leaves with fewer than %d loads, and reaches %d reset pins of %s registers." \
+  $clock_fanout $apb_resets $apb_block]
+say ""
+say [format "%-10s %9s %9s %10s" Group "x um" "y um" "Dist. um"]
+foreach entry $tap_groups_chosen {
+  lassign $entry group where reach
+  say [format "%-10s %9s %9s %10.1f" $group [point [lindex $where 0]] [point [lindex $where 1]] [um $reach]]
+}
+say ""
+if {[llength $tap_rows] > 0} {
+  lassign $clock_rc clock_ohms clock_pf
+  lassign $reset_rc reset_ohms reset_pf
+  say "Transitions are the worst of the leaf net's load pins at the slow corner, on the routed wires"
+  say [format "extracted and scaled by %s as in the flow's timing after routing. After holds one more %s" \
+    [dict get $::env(EXTRACTION_CAP_SCALE) slow] $tap_flop]
+  say [format "pin (CLK %.2f fF, RESET_B %.2f fF from Liberty) at the group's centre, with a wire from the" \
+    [expr {[dict get $probe_caps clock] * 1000}] [expr {[dict get $probe_caps reset] * 1000}]]
+  say "net's nearest pin whose length is the distance given, by x plus y. The wire is one pi section"
+  say [format "in that net's parasitics at the flow's estimate per um, %.3f ohm and %.4f fF for clock wires" \
+    $clock_ohms [expr {$clock_pf * 1000}]]
+  say [format "and %.3f ohm and %.4f fF for signal wires, its capacitance scaled as the extraction's. The" \
+    $reset_ohms [expr {$reset_pf * 1000}]]
+  say "limits are $clock_limit ns on clock pins and $data_limit ns on reset pins."
+  say ""
+  say [format "%-10s %-6s %-34s %-26s %-16s %5s %8s %7s %7s %7s %6s %-6s %s" Group Kind Net Driver Cell \
+    Loads "Dist. um" "Wire fF" "Before" "After" Limit Check Reason]
+  foreach row $tap_rows {
+    lassign $row group kind inst net loads reach before after worst limit wire_ff
+    say [format "%-10s %-6s %-34s %-26s %-16s %5d %8.1f %7.2f %7.3f %7.3f %6.2f %-6s %s" $group $kind \
+      [plain [$net getName]] [plain [$inst getName]] [[$inst getMaster] getName] $loads $reach $wire_ff \
+      $before $after $limit [expr {$after <= $limit ? "pass" : "miss"}] [expr {$kind eq "clock" ? "ungated" : "reset leaf"}]]
+  }
+  say ""
+}
+if {[llength $gated_rows] > 0} {
+  say "Gated leaves of $apb_clock with fewer than $clock_fanout loads are not chosen. A flag there would be"
+  say "clocked only while its gate is enabled, and whether that enable covers each set and clear of"
+  say "the flag is not shown here. The distance is from the leaf net's nearest pin to the nearest"
+  say "group above."
+  say ""
+  say [format "%-34s %5s %-40s %-10s %10s" Leaf Loads Gate Group "Dist. um"]
+  foreach row $gated_rows {
+    lassign $row name loads gate group reach
+    say [format "%-34s %5d %-40s %-10s %10.1f" $name $loads $gate $group [um $reach]]
+  }
+} else {
+  say "No gated leaf of $apb_clock has fewer than $clock_fanout loads."
+}
+say ""
+
+say "8 Used spares"
+say ""
+if {$used_file eq ""} {
+  say "No list of used spares was given (SPARES_USED), so every spare is checked as unused."
+} else {
+  say "The list of used spares names [dict size $used] cells. It was read from"
+  say "$used_file."
+  say "A used cell is checked as a functional cell. No input may stay on a spare tie net unless the"
+  say "list keeps it with tied=PIN, an output must drive a load, and a clock pin must hang on a net"
+  say "driven by a cell of the [join $clock_ports { or }] tree."
+  say ""
+  dict for {name entry} [lsort -stride 2 -dictionary -index 0 $used] {
+    lassign $entry inst tied
+    say "$name ([[$inst getMaster] getName])[expr {[llength $tied] ? ", kept tied: [join $tied {, }]" : ""}]"
+    set entries {}
+    foreach iterm [$inst getITerms] {
+      if {[is_signal $iterm]} {
+        set net [$iterm getNet]
+        lappend entries "[[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "open" : [plain [$net getName]]}]"
+      }
+    }
+    for {set i 0} {$i < [llength $entries]} {incr i 3} {
+      say "  [join [lrange $entries $i [expr {$i + 2}]] {, }]"
+    }
+  }
+  say ""
+  say "Spares left unused in each group, of the cells other than its ties:"
+  say ""
+  say [format "%-10s %6s %6s %6s" Group Cells Used Unused]
+  dict for {group cells} [lsort -stride 2 -index 0 $groups] {
+    set total 0
+    set taken 0
+    dict for {role inst} $cells {
+      if {[regexp {^tie_(low|high)\d+$} $role]} {
+        continue
+      }
+      incr total
+      incr taken [dict exists $used [$inst getName]]
+    }
+    say [format "%-10s %6d %6d %6d" $group $total $taken [expr {$total - $taken}]]
+  }
+}
+say ""
+
+say "9 Result"
 say ""
 if {[llength $failures] == 0} {
   say "PASS"

@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -289,7 +290,24 @@ def reach(netlist, loads, start, parity):
 # Chains
 # ----------------------------------------------------------------------------
 
-def trace(netlist, chains, scan_in, scan_out, spare_prefix):
+def read_used(path, netlist, spare_prefix):
+    """Spare cells that a change in metal took, one a line with free text after the name."""
+    used = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            name = next((key for key in (words[0], "\\" + words[0]) if key in netlist.instances), None)
+            if name is None:
+                raise TraceError(f"{path}:{number}: used spare {words[0]} is not in the netlist")
+            if not name.lstrip("\\").startswith(spare_prefix):
+                raise TraceError(f"{path}:{number}: used spare {words[0]} is no spare cell")
+            used.add(name)
+    return used
+
+
+def trace(netlist, chains, scan_in, scan_out, spare_prefix, used=None):
     drivers, loads = connectivity(netlist)
     out_ports = {}
     for chain in range(chains):
@@ -298,10 +316,12 @@ def trace(netlist, chains, scan_in, scan_out, spare_prefix):
             raise TraceError(f"no port {port}")
         out_ports.setdefault(netlist.find(port), []).append(chain)
 
-    # Spare flops have their clock tied low and belong to no chain
+    # Spare flops have their clock tied low and belong to no chain. Used
+    # ones are traced like any flop, and may also stay off the chains.
     scan_flops = {name for name, (cell, _) in netlist.instances.items()
                   if {"SCD", "SCE", "CLK"} <= cell.inputs}
-    spares = {name for name in scan_flops if name.startswith(spare_prefix)}
+    used_flops = scan_flops & (used or set())
+    spares = {name for name in scan_flops if name.startswith(spare_prefix)} - used_flops
     scan_flops -= spares
     print(f"trace_chains: {len(spares)} spare flops skipped")
     chained = set()
@@ -354,7 +374,10 @@ def trace(netlist, chains, scan_in, scan_out, spare_prefix):
                 raise TraceError(f"{where}: {flop} drives nothing")
         results.append((flops, output_inverted))
 
-    unchained = sorted(scan_flops - chained)
+    if used is not None:
+        print(f"trace_chains: {len(used_flops)} used spare flops traced, "
+              f"{len(used_flops & chained)} of them on a chain")
+    unchained = sorted(scan_flops - chained - used_flops)
     if unchained:
         raise TraceError(f"{len(unchained)} scan flops on no chain, such as {unchained[:3]}")
     return results, drivers
@@ -386,13 +409,16 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--sdf", required=True)
     parser.add_argument("--clock-to-output", type=float, default=0.2)
+    parser.add_argument("--used", default=os.environ.get("SCAN_USED_SPARES") or None,
+                        help="list of used spare cells, by default from SCAN_USED_SPARES")
     options = parser.parse_args()
 
     try:
         cells = read_models(options.models)
         netlist = read_netlist(options.netlist, options.top, cells)
+        used = read_used(options.used, netlist, options.spare_prefix) if options.used else None
         results, drivers = trace(netlist, options.chains, options.scan_in, options.scan_out,
-                                  options.spare_prefix)
+                                  options.spare_prefix, used)
 
         port_roots = {netlist.find(clock): clock for clock in options.clocks}
         chain_clocks = []
