@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# eco.mk  Release 1.3.1 change in metal on the release 1.3 layout
+# ----------------------------------------------------------------------------
+
+ECO_DIR     = build/eco
+ECO_SRC     = $(ECO_DIR)/src
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
+
+.PHONY: eco-src eco-synth eco-layout eco-base-faults eco-views eco-checks eco-function signoff-eco ci-eco
+
+# ----------------------------------------------------------------------------
+# Patched copy of the sources
+# ----------------------------------------------------------------------------
+
+# Release 1.3's RTL, bench and design file with the change applied. The copy's
+# design file names the copied files, so that sign-off reads the patched ones.
+$(ECO_SRC)/design.json: design.json $(wildcard rtl/*.sv) $(wildcard tb/*) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch; done
+	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|g' -e 's|"tb/|"$(ECO_SRC)/tb/|g' $(ECO_SRC)/design.json
+
+eco-src: $(ECO_SRC)/design.json
+
+# ----------------------------------------------------------------------------
+# Reference netlist
+# ----------------------------------------------------------------------------
+
+# The patched RTL with the flow's synthesis settings, only as the reference
+# of the change's equivalence check
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_RTL       = $(ECO_SRC)/rtl/tnr_pkg.sv $(filter-out %/tnr_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+
+$(ECO_SYNTH_DIR)/tnr.v: $(ECO_SRC)/design.json $(SDC_SOURCES) tools/synth.tcl tools/tools.mk flow/config.mk
+	mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_SOURCES="$(ECO_SRC)/rtl/tnr_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v /tnr_pkg.sv)" \
+	  SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || \
+	  { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+
+eco-synth: $(ECO_SYNTH_DIR)/tnr.v
+
+# ----------------------------------------------------------------------------
+# Change in metal
+# ----------------------------------------------------------------------------
+
+ECO_FINAL_DIR = $(ECO_DIR)/final
+ECO_FILES     = $(addprefix $(ECO_FINAL_DIR)/$(DESIGN_NAME).,odb def v gds)
+ECO_SCRIPTS   = eco/metal_eco.sh eco/metal_eco.py eco/layout_db.py eco/route_branches.tcl eco/finish.tcl \
+                eco/base_fingerprint.txt scripts/fingerprint_layout.py flow/metal_fill.tcl $(FILL_RULES)
+
+export ECO_FILL_LAYERS = Metal1 Metal2 Metal3
+
+$(ECO_FILES) &: $(FINAL_DIR)/$(DESIGN_NAME).def $(ECO_SCRIPTS)
+	ECO_LAYOUT_RUN="$(PNR_RUN)" eco/metal_eco.sh $(FINAL_DIR)/$(DESIGN_NAME).def $(ECO_DIR)
+
+eco-layout: $(ECO_FILES)
+
+# A base with one cell moved by a site must be refused before any change
+ECO_FAULT_DIR = $(ECO_DIR)/faults
+
+eco-base-faults: eco/metal_eco.sh
+	rm -rf $(ECO_FAULT_DIR)
+	mkdir -p $(ECO_FAULT_DIR)
+	awk '/^COMPONENTS/ { on = 1 } on && !moved && /\+ PLACED \(/ { $$0 = gensub(/\( ([0-9]+) /, "( \\1480 ", 1); moved = 1 } 1' \
+	  $(FINAL_DIR)/$(DESIGN_NAME).def > $(ECO_FAULT_DIR)/moved.def
+	! cmp -s $(FINAL_DIR)/$(DESIGN_NAME).def $(ECO_FAULT_DIR)/moved.def
+	if ECO_LAYOUT_RUN="$(PNR_RUN)" eco/metal_eco.sh $(ECO_FAULT_DIR)/moved.def $(ECO_FAULT_DIR)/out \
+	     > $(ECO_FAULT_DIR)/moved.log 2>&1; then \
+	  echo "eco-base-faults: a moved cell was not refused"; exit 1; \
+	fi
+	grep -q 'change refused' $(ECO_FAULT_DIR)/moved.log
+	grep -m 3 -e '^ *instances' -e 'differ' -e 'refused' $(ECO_FAULT_DIR)/moved.log
+	test ! -e $(ECO_FAULT_DIR)/out/work/patched.def
+	echo "eco-base-faults: moved base refused"
+
+# ----------------------------------------------------------------------------
+# Views and checks of the changed layout
+# ----------------------------------------------------------------------------
+
+ECO_VIEWS_DIR   = $(ECO_DIR)/views
+ECO_USED        = $(ECO_DIR)/used_spares.txt
+ECO_SIGNOFF_OUT = build/signoff/tnr-eco
+
+eco-views: $(ECO_FILES)
+	$(MAKE) views check-model FINAL_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	  CHECK_MODEL_DIR=$(ECO_DIR)/checks/model
+
+# Patched bench, model and sign-off's function checks on the patched copy
+eco-function: $(ECO_SRC)/design.json
+	signoff run eco/tnr.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/eco_function
+
+# Base fingerprint, spares and revision, scan chains and the stall path on
+# the changed layout. Every check runs, and any failure fails the whole.
+eco-checks: $(ECO_FILES)
+	status=0; \
+	$(MAKE) fingerprint-check FINGERPRINT_DIR=$(ECO_DIR)/fingerprint || status=1; \
+	$(MAKE) eco-base-faults || status=1; \
+	$(MAKE) spares SPARES_DB=$(ECO_FINAL_DIR)/$(DESIGN_NAME).odb SPARES_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN_NAME).v \
+	  SPARES_USED=$(ECO_USED) SPARES_REVISION=0x02 SPARES_DIR=$(ECO_DIR)/spares || status=1; \
+	$(MAKE) check-routed ROUTED_DEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def SCAN_USED_SPARES=$(ECO_USED) || status=1; \
+	$(MAKE) scan-sim SCAN_STAGE=$(ECO_FINAL_DIR)/$(DESIGN_NAME).odb SCAN_DIR=$(ECO_DIR)/scan \
+	  SCAN_USED_SPARES=$(ECO_USED) || status=1; \
+	$(MAKE) check-xbus check-stall report-stall ROUTED_DEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def \
+	  CHECK_DIR=$(ECO_DIR)/checks || status=1; \
+	exit $$status
+
+# Everything from the sources: release 1.3's layout, the change, its views,
+# the sign-off of the change, and on its results the figures of the layout
+signoff-eco: $(ECO_FILES) $(ECO_SYNTH_DIR)/tnr.v
+	status=0; \
+	$(MAKE) eco-views || status=1; \
+	signoff run eco/tnr.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) em EM_SIGNOFF_RUN=$(ECO_SIGNOFF_OUT) EM_DEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def EM_DIR=$(ECO_DIR)/em || status=1; \
+	$(MAKE) count COUNT_STAGE=$(ECO_FINAL_DIR)/$(DESIGN_NAME).odb COUNT_OUT=$(ECO_DIR)/count \
+	  COUNT_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics COUNT_POWER=$(ECO_SIGNOFF_OUT)/power/instances.tsv || status=1; \
+	exit $$status
+
+# The change on the base that CI has built: patched bench on the RTL, the
+# change itself and its checks
+ci-eco: $(ECO_SRC)/design.json
+	status=0; \
+	signoff run eco/tnr.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/eco_bench || status=1; \
+	$(MAKE) eco-layout || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
