@@ -418,3 +418,91 @@ numbering above.
        and gatesim checks were run on the placed netlist with spares.
      - ``make ci-equivalence`` and the early sign-off run of run record
        r25
+
+7 Release 1.3.1 review
+======================
+
+The plan of release 1.3.1, a functional change of the APB register block in
+metal alone on the layout of release 1.3, was read against the
+requirements, the release 1.3 sources and records, and the sign-off
+command's text on frozen layouts and ECOs. Its findings follow the
+numbering above.
+
+.. list-table:: Release 1.3.1 review
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - A change made in place in the RTL and bench makes ``make signoff``
+       lay out the new RTL from scratch, and a base rebuilt from history
+       would fail the new bench. With no fingerprint, the frozen check
+       compares with whatever the rebuild gives.
+     - serious
+     - Release 1.3's RTL, bench, flow and sign-off configuration stay as
+       they are. The change is a stage on the rebuilt database, its RTL and
+       bench changes are patches in ``eco/`` applied to a copy, and it has
+       its own configuration. A committed fingerprint of release 1.3's
+       final layout is checked before the change runs.
+     - Two clean builds agree with the fingerprint, and
+       ``make eco-base-faults`` shows a moved cell refused
+   * - 38
+     - A patch taken as the difference of two synthesis runs maps the
+       read cone again with new cells and names, and a copied cone adds
+       cells, which a metal-only change cannot.
+     - serious
+     - The gate patch is written against the final netlist, tapping its
+       nets by function, and counted against the group's cells. The
+       resynthesised netlist is only the reference of ``equiv``.
+     - ``equiv`` and ``rtl`` on the changed layout, and zero cells added
+       in the frozen check
+   * - 39
+     - Most ``apb_clk`` registers sit below clock gates, and a leaf next to
+       a group may belong to ``core_clk``, so a flag could miss its set or
+       cross domains. A reset leaf with eight loads takes no ninth.
+     - serious
+     - The spare report lists the ungated ``apb_clk`` leaves and the APB
+       reset leaves with fewer than eight loads near the register block,
+       with their transitions before and after the added pin and wire. The
+       stage picks its leaves by the same rules.
+     - The tap list in the record, sign-off's electrical check and the
+       clock transition figure
+   * - 40
+     - Routing the touched nets again on Metal1 to Metal3 deletes their
+       upper-layer wires, and the router moves neighbours too.
+     - serious
+     - No signal net of the design is routed again. Each new connection is
+       a branch from an existing pin, routed in a scratch layout where
+       every other wire is a blockage, and spliced back. Only the dead
+       ends that led to a freed pin are removed, on Metal1 to Metal3.
+     - ``[frozen]`` on Via3 to TopMetal1
+   * - 41
+     - The new register keeps its spare name, every scan script skips that
+       prefix, and an unscanned flag leaves its gates untested.
+     - serious
+     - The stage writes the list of used spares, which the scan check,
+       the chain trace and the spare report read. The flag is stitched
+       into the ``apb_clk`` chain between two flops of one leaf.
+     - ``make scan-sim`` on the changed layout, with 426 flops on chain 8
+   * - 42
+     - A pattern such as ``spare*`` under ``frozen.except`` would excuse
+       moved or removed spares on every frozen item.
+     - minor
+     - The flag's instance is named alone, with its reason.
+     - ``eco/tnr.toml``
+   * - 43
+     - The spare report fails every used group and any revision but 0x01.
+     - minor
+     - It reads the list of used spares and the change's revision value.
+     - ``make spares`` with ``SPARES_USED`` and ``SPARES_REVISION=0x02``
+   * - 44
+     - The base is a full routed build, so CI's time must hold it with the
+       change.
+     - minor
+     - CI builds the base once, in its layout part, and runs the change and
+       its checks on it.
+     - ``make ci-eco``

@@ -370,6 +370,9 @@ and also opens every clock gate. Shift runs at 20 ns on both clocks with
 keeps both ports of every SRAM idle. In functional use ``scan_en`` and
 ``test_mode`` must be tied low.
 
+In release 1.3.1, chain 8 holds 426 flops, since the refused-commit flag is
+stitched into it (section 16).
+
 The 68 spare flops of section 14 are on no chain. Their ``CLK``, ``SCE``,
 ``SCD`` and ``D`` pins are tied low and their ``RESET_B`` high, so they hold
 0 and neither shift nor capture. The spare clock gates have ``CLK``, ``GATE``
@@ -522,3 +525,37 @@ cut of its smallest via. The worst clock net reaches 0.102 and the worst
 active net 0.043. RMS and peak current limits are not checked, because the
 kit's views give none.
 
+
+16 Release 1.3.1 change in metal
+================================
+
+Release 1.3.1 is release 1.3 with one functional change made in metal
+alone: the sticky ``STATUS.COMMIT_REFUSED`` flag, its clear bit
+``CTRL.CLEAR_REFUSED`` and revision 0x02 (interface specification, section
+6.1). Every cell of release 1.3, filler and decap included, keeps its
+master and place, and the ports, pins, outline and clock tree are those of
+release 1.3. The flag is the spare flop ``spare_27_flop0``. It and nine
+gates of spare group 27 implement the change, and the revision pairs of
+bits 0 and 1 are read from their other cells.
+
+The masks of the two releases differ on the layers below. Fill on Metal1 to
+Metal3 is redone, and Metal1 fill came out unchanged.
+
+.. table:: Masks of release 1.3.1 against release 1.3
+
+   ======================================== =========
+   Layer                                    Change
+   ======================================== =========
+   Metal1, Via1, Metal2, Via2, Metal3       changed
+   Via3, Metal4, Via4, Metal5               as 1.3
+   TopVia1, TopMetal1, TopVia2, TopMetal2   as 1.3
+   Base layers (Activ to Cont)              as 1.3
+   ======================================== =========
+
+The flag sits on chain 8 (``apb_clk``) between ``u_apb_regs.access_error``
+and ``u_apb_regs.access_valid``, both clocked by the same leaf, so chain 8
+holds 426 flops. It is clocked from the ungated leaf
+``clock_apb_leaf22394`` and reset from the APB reset leaf
+``apb_reset_tree_1_1017199``, and its ``SCE`` pin hangs on a ``scan_en``
+buffer with a free load. ``make eco-layout`` builds the change on release
+1.3's rebuilt layout, and its views are in ``eco/views``.

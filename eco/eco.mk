@@ -51,8 +51,12 @@ ECO_SCRIPTS   = eco/metal_eco.sh eco/metal_eco.py eco/layout_db.py eco/route_bra
 
 export ECO_FILL_LAYERS = Metal1 Metal2 Metal3
 
-$(ECO_FILES) &: $(FINAL_DIR)/$(DESIGN_NAME).def $(ECO_SCRIPTS)
-	ECO_LAYOUT_RUN="$(PNR_RUN)" eco/metal_eco.sh $(FINAL_DIR)/$(DESIGN_NAME).def $(ECO_DIR)
+# Release 1.3's final layout, named apart from FINAL_DIR, which the views
+# and checks of the change set to the changed layout
+ECO_BASE_DEF = build/final/$(DESIGN_NAME).def
+
+$(ECO_FILES) &: $(ECO_BASE_DEF) $(ECO_SCRIPTS)
+	ECO_LAYOUT_RUN="$(PNR_RUN)" eco/metal_eco.sh $(ECO_BASE_DEF) $(ECO_DIR)
 
 eco-layout: $(ECO_FILES)
 
@@ -62,9 +66,10 @@ ECO_FAULT_DIR = $(ECO_DIR)/faults
 eco-base-faults: eco/metal_eco.sh
 	rm -rf $(ECO_FAULT_DIR)
 	mkdir -p $(ECO_FAULT_DIR)
-	awk '/^COMPONENTS/ { on = 1 } on && !moved && /\+ PLACED \(/ { $$0 = gensub(/\( ([0-9]+) /, "( \\1480 ", 1); moved = 1 } 1' \
-	  $(FINAL_DIR)/$(DESIGN_NAME).def > $(ECO_FAULT_DIR)/moved.def
-	! cmp -s $(FINAL_DIR)/$(DESIGN_NAME).def $(ECO_FAULT_DIR)/moved.def
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r'(\n    - \S+ \S+ \+ PLACED \( )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 480), text, count=1); \
+	  open(sys.argv[2], 'w').write(text)" $(ECO_BASE_DEF) $(ECO_FAULT_DIR)/moved.def
+	! cmp -s $(ECO_BASE_DEF) $(ECO_FAULT_DIR)/moved.def
 	if ECO_LAYOUT_RUN="$(PNR_RUN)" eco/metal_eco.sh $(ECO_FAULT_DIR)/moved.def $(ECO_FAULT_DIR)/out \
 	     > $(ECO_FAULT_DIR)/moved.log 2>&1; then \
 	  echo "eco-base-faults: a moved cell was not refused"; exit 1; \
@@ -84,7 +89,7 @@ ECO_SIGNOFF_OUT = build/signoff/tnr-eco
 
 eco-views: $(ECO_FILES)
 	$(MAKE) views check-model FINAL_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
-	  CHECK_MODEL_DIR=$(ECO_DIR)/checks/model
+	  VIEWS_WORK=$(ECO_VIEWS_DIR)_work CHECK_MODEL_DIR=$(ECO_VIEWS_DIR)_work/check_model
 
 # Patched bench, model and sign-off's function checks on the patched copy
 eco-function: $(ECO_SRC)/design.json

@@ -256,6 +256,28 @@ class Net:
         self.changed = False
 
 
+def read_nets(path, lef):
+    """The NETS section alone of a DEF"""
+    layout = Def.__new__(Def)
+    layout.lef = lef
+    layout.nets = {}
+    layout.net_order = []
+    lines = []
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith('NETS '):
+                inside = True
+            if inside:
+                lines.append(line)
+            if line.startswith('END NETS'):
+                break
+    if not lines or not lines[-1].startswith('END NETS'):
+        raise LayoutError(f'{path}: no NETS section')
+    layout._read_nets(lines)
+    return layout.nets
+
+
 class Def:
     """Keeps the DEF as text, with the COMPONENTS, FILLS and NETS parsed"""
 

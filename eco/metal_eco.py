@@ -5,11 +5,12 @@
 
 import argparse
 import os
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from layout_db import Def, Lef, Liberty, LayoutError, Net, bloat, escape, fail, overlaps  # noqa: E402
+from layout_db import Def, Lef, Liberty, LayoutError, Net, escape, fail, overlaps, read_nets  # noqa: E402
 
 SPARE_PREFIX = 'spare_'
 FANOUT_LIMIT = 8
@@ -181,10 +182,9 @@ GATE_PATCH = [
              'Y': 'eco_refused_next'}),
     ('flop0', {'D': 'eco_refused_next', 'CLK': 'APB_CLOCK_LEAF', 'RESET_B': 'APB_RESET_LEAF',
                'SCE': 'SCAN_ENABLE', 'SCD': 'CHAIN_BEFORE', 'Q': 'eco_refused_flag'}),
-    ('aoi', {'A1': 'STATUS_SELECT', 'A2': 'eco_refused_flag', 'B1': 'READ_N',
-             'Y': 'eco_status_read'}),
-    ('nor1', {'A': 'eco_read_data_4', 'B': 'eco_status_read', 'Y': 'eco_read_data_4_n'}),
-    ('inv1', {'A': 'eco_read_data_4_n', 'Y': 'READ_DATA_4_WIRING'}),
+    ('aoi', {'A1': 'STATUS_SELECT', 'A2': 'eco_refused_flag', 'B1': 'eco_read_data_4',
+             'Y': 'eco_read_data_4_n'}),
+    ('nor1', {'A': 'eco_read_data_4_n', 'B': 'READ_N', 'Y': 'READ_DATA_4_WIRING'}),
 ]
 
 # Pins that stay on their tie net, with the level that the patch needs
@@ -196,9 +196,10 @@ FUNCTIONS = """\
   eco_clear_low       access_write & pwdata[1] & index == x01 (low bits)
   eco_clear           eco_clear_low & index[3:2] == 0
   eco_refused_next    refused | flag & !clear         set wins over clear
-  eco_status_read     access_read & index == STATUS & flag
-  eco_read_data_4_n   !(old read data 4 | eco_status_read)
-  READ_DATA_4_WIRING  old read data 4 | eco_status_read, on the old wiring
+  eco_read_data_4_n   !(index == STATUS & flag | old read data 4)
+  READ_DATA_4_WIRING  access_read & !eco_read_data_4_n, on the old wiring,
+                      which is old read data 4 | access_read & index == STATUS & flag,
+                      since the old read data is low whenever access_read is
 """
 
 
@@ -526,7 +527,6 @@ def run_patch(options):
 
     os.makedirs(options.out, exist_ok=True)
     layout.write(os.path.join(options.out, 'patched.def'))
-    write_scratch(layout, connections, os.path.join(options.out, 'scratch.def'), report)
 
     with open(os.path.join(options.out, 'used_spares.txt'), 'w') as handle:
         handle.write('# Spares used by the release 1.3.1 change, written by eco/metal_eco.py\n')
@@ -551,31 +551,30 @@ def run_patch(options):
 
 
 # ----------------------------------------------------------------------------
-# Scratch layout for routing the connections
+# Branches, one connection at a time
 # ----------------------------------------------------------------------------
 
-def write_scratch(layout, connections, path, report):
-    """Held wiring as blockages in a window; only the connections as nets"""
-    points = [layout.pin_centre(*pin) for entry in connections.values() for pin in entry['pins']]
-    window = (min(x for x, _ in points) - WINDOW_MARGIN, min(y for _, y in points) - WINDOW_MARGIN,
-              max(x for x, _ in points) + WINDOW_MARGIN, max(y for _, y in points) + WINDOW_MARGIN)
-    report.append('window {:.1f} {:.1f} {:.1f} {:.1f} um'.format(*(value / 1000 for value in window)))
+def window_of(layout, pins):
+    points = [layout.pin_centre(*pin) for pin in pins]
+    return (min(x for x, _ in points) - WINDOW_MARGIN, min(y for _, y in points) - WINDOW_MARGIN,
+            max(x for x, _ in points) + WINDOW_MARGIN, max(y for _, y in points) + WINDOW_MARGIN)
 
-    # Shapes on an origin pin stay free, since the connection starts there
-    origin_shapes = {}
-    for name, entry in connections.items():
-        if entry['origin']:
-            origin_shapes[name] = layout.pin_shapes(*entry['origin'])
 
+def write_scratch(layout, name, entry, routed, path):
+    """The connection as the only net; every other shape in its window is a blockage"""
+    window = window_of(layout, entry['pins'])
+    origin = layout.pin_shapes(*entry['origin']) if entry['origin'] else []
     blockages = []
     for net in layout.nets.values():
-        for element in net.routes:
+        elements = net.routes + routed.get(net.name, [])
+        for element in elements:
             shapes = layout.element_shapes(element)
             if not any(overlaps(rect, window) for _, rect in shapes):
                 continue
-            if net.name in origin_shapes and any(
-                    overlaps(rect, pin_rect, ORIGIN_MARGIN)
-                    for layer, rect in shapes for pin_layer, pin_rect in origin_shapes[net.name]):
+            # The connection's own wiring at its origin pin stays free, so that
+            # the branch can start there
+            if net.name == name and any(overlaps(rect, pin_rect, ORIGIN_MARGIN)
+                                        for _, rect in shapes for _, pin_rect in origin):
                 continue
             for layer, rect in shapes:
                 if layer in ROUTE_LAYERS:
@@ -586,79 +585,104 @@ def write_scratch(layout, connections, path, report):
             if section in ('NETS', 'FILLS', 'PINS'):
                 continue
             if section == 'BLOCKAGES':
-                count = len(lines) - 2
-                handle.write(f'BLOCKAGES {count + len(blockages)} ;\n')
+                handle.write(f'BLOCKAGES {len(lines) - 2 + len(blockages)} ;\n')
                 handle.writelines(lines[1:-1])
                 for layer, rect in blockages:
                     handle.write(f'    - LAYER {layer} RECT ( {rect[0]} {rect[1]} ) ( {rect[2]} {rect[3]} ) ;\n')
                 handle.write('END BLOCKAGES\n')
                 continue
             if section is None and lines and lines[-1].startswith('END DESIGN'):
-                handle.write(f'NETS {len(connections)} ;\n')
-                for name, entry in sorted(connections.items()):
-                    pins = ' '.join(f'( {escape(inst)} {escape(pin)} )' for inst, pin in entry['pins'])
-                    handle.write(f'    - {escape(name)} {pins} + USE SIGNAL ;\n')
-                handle.write('END NETS\n')
+                pins = ' '.join(f'( {escape(inst)} {escape(pin)} )' for inst, pin in entry['pins'])
+                handle.write(f'NETS 1 ;\n    - {escape(name)} {pins} + USE SIGNAL ;\nEND NETS\n')
             handle.writelines(lines)
-    with open(path + '.window', 'w') as handle:
-        handle.write(' '.join(str(round(value)) for value in window) + '\n')
-    report.append(f'scratch: {len(connections)} connections, {len(blockages)} held shapes as blockages')
+    return window, len(blockages)
 
 
-# ----------------------------------------------------------------------------
-# Splice
-# ----------------------------------------------------------------------------
+def conflicts(layout, name, elements, routed, spacing):
+    """New shapes that touch or crowd another net's wiring"""
+    found = []
+    new_shapes = [shape for element in elements for shape in layout.element_shapes(element)]
+    box = (min(rect[0] for _, rect in new_shapes), min(rect[1] for _, rect in new_shapes),
+           max(rect[2] for _, rect in new_shapes), max(rect[3] for _, rect in new_shapes))
+    for net in layout.nets.values():
+        if net.name == name:
+            continue
+        for element in net.routes + routed.get(net.name, []):
+            for layer, rect in layout.element_shapes(element):
+                if layer not in ROUTE_LAYERS or not overlaps(rect, box, spacing):
+                    continue
+                for new_layer, new_rect in new_shapes:
+                    if new_layer == layer and overlaps(rect, new_rect, spacing - 1):
+                        found.append((net.name, layer, rect))
+    return found
 
-def run_splice(options):
+
+def run_route(options):
     lef = Lef()
     for path in options.lef:
         lef.read(path)
     layout = Def(options.patched, lef)
-    routed = Def(options.routed, lef)
-    with open(options.scratch + '.window') as handle:
-        window = tuple(round(float(value)) for value in handle.read().split())
+    connections = {}
+    with open(options.connections) as handle:
+        for line in handle:
+            name, origin, *pins = line.split()
+            origin = origin[len('origin='):]
+            connections[name] = {
+                'origin': None if origin == 'none' else tuple(origin.rsplit('/', 1)),
+                'pins': [tuple(pin.rsplit('/', 1)) for pin in pins]}
 
-    new_shapes = []
-    count = 0
-    for name, scratch_net in routed.nets.items():
-        if name not in layout.nets:
-            raise LayoutError(f'routed net {name} is not in the patched layout')
-        if not scratch_net.routes:
-            raise LayoutError(f'connection {name} was not routed')
-        net = layout.nets[name]
-        for element in scratch_net.routes:
+    routed = {}
+    scratch = os.path.join(options.work, 'scratch.def')
+    result = os.path.join(options.work, 'scratch_routed.def')
+    log = open(os.path.join(options.work, 'route.log'), 'w')
+    # The group's own nets first, so that the taps route round them
+    order = sorted(connections, key=lambda name: (0 if name.startswith(SPARE_PREFIX) else
+                                                  1 if name.startswith('eco_') else 2, name))
+    for name in order:
+        window, blocked = write_scratch(layout, name, connections[name], routed, scratch)
+        environment = dict(os.environ, ECO_SCRATCH_DEF=scratch, ECO_SCRATCH_ROUTED=result,
+                           ECO_WORK_DIR=options.work)
+        if os.path.exists(result):
+            os.remove(result)
+        status = subprocess.run(options.router, shell=True, env=environment, stdout=log,
+                                stderr=subprocess.STDOUT).returncode
+        report = os.path.join(options.work, 'branches_drc.rpt')
+        if status != 0 or not os.path.exists(result):
+            raise LayoutError(f'{name}: the router failed, see {options.work}/route.log')
+        with open(report) as handle:
+            if 'violation type' in handle.read():
+                raise LayoutError(f'{name}: the branch leaves routing violations in {report}')
+        net = read_nets(result, lef).get(name)
+        if net is None or not net.routes:
+            raise LayoutError(f'{name}: not routed')
+        for element in net.routes:
             for layer, rect in layout.element_shapes(element):
                 if layer not in ROUTE_LAYERS:
                     raise LayoutError(f'{name}: new wiring on {layer}')
                 if not (window[0] <= rect[0] and rect[2] <= window[2] and
                         window[1] <= rect[1] and rect[3] <= window[3]):
-                    raise LayoutError(f'{name}: new wiring outside the window at {rect}')
-                new_shapes.append((layer, rect))
-            net.routes.append(element)
-            count += 1
-        net.changed = True
+                    raise LayoutError(f'{name}: new wiring outside its window at {rect}')
+        crowded = conflicts(layout, name, net.routes, routed, options.spacing)
+        if crowded:
+            raise LayoutError(f'{name}: new wiring touches or crowds {crowded[:3]}')
+        routed[name] = net.routes
+        print(f'route: {name}, {len(net.routes)} elements, {blocked} shapes held')
 
-    # Every pin of the changed nets joined by wiring
+    # Branches spliced into their nets
+    new_shapes = []
+    for name, elements in routed.items():
+        net = layout.nets[name]
+        net.routes = net.routes + elements
+        net.changed = True
+        new_shapes += [shape for element in elements for shape in layout.element_shapes(element)]
     for net in layout.nets.values():
         if net.changed:
             open_pins = layout.open_pins(net)
             if open_pins:
                 raise LayoutError(f'{net.name}: pins not joined after the splice: {open_pins}')
-
-    # Fill on the changed layers that a new shape would short or crowd
-    spacing = options.fill_spacing
-    kept = []
-    removed = 0
-    for layer, rect, line in layout.fills:
-        if any(layer == new_layer and overlaps(rect, new_rect, spacing)
-               for new_layer, new_rect in new_shapes):
-            removed += 1
-            continue
-        kept.append((layer, rect, line))
-    layout.fills = kept
     layout.write(options.out)
-    print(f'splice: {count} route elements added to {len(routed.nets)} nets, '
-          f'{len(new_shapes)} shapes, {removed} fill shapes removed')
+    print(f'route: {sum(len(elements) for elements in routed.values())} elements on '
+          f'{len(routed)} nets, {len(new_shapes)} shapes')
 
 
 def main():
@@ -669,19 +693,20 @@ def main():
     patch.add_argument('--lef', action='append', required=True)
     patch.add_argument('--liberty', required=True)
     patch.add_argument('--out', required=True)
-    splice = commands.add_parser('splice')
-    splice.add_argument('--patched', required=True)
-    splice.add_argument('--scratch', required=True)
-    splice.add_argument('--routed', required=True)
-    splice.add_argument('--lef', action='append', required=True)
-    splice.add_argument('--fill-spacing', type=int, default=600)
-    splice.add_argument('--out', required=True)
+    route = commands.add_parser('route')
+    route.add_argument('--patched', required=True)
+    route.add_argument('--connections', required=True)
+    route.add_argument('--lef', action='append', required=True)
+    route.add_argument('--router', required=True)
+    route.add_argument('--work', required=True)
+    route.add_argument('--spacing', type=int, default=180)
+    route.add_argument('--out', required=True)
     options = parser.parse_args()
     try:
         if options.command == 'patch':
             run_patch(options)
         else:
-            run_splice(options)
+            run_route(options)
     except LayoutError as error:
         fail(str(error))
 

@@ -32,19 +32,9 @@ tail -n 1 "$work/base_check.log"
 python3 eco/metal_eco.py patch --base "$base" $lefs --liberty "${SLOW_LIB_FILES%% *}" \
   --out "$work" | tee "$work/patch.log"
 
-# Branches routed with every other wire held
-ECO_SCRATCH_DEF=$work/scratch.def ECO_SCRATCH_ROUTED=$work/scratch_routed.def ECO_WORK_DIR=$work \
-  $ECO_LAYOUT_RUN eco/route_branches.tcl > "$work/route.log" 2>&1 || {
-  tail -n 20 "$work/route.log"; echo "metal_eco: routing of the branches failed"; exit 1; }
-if grep -q 'violation type' "$work/branches_drc.rpt" || ! test -f "$work/branches_drc.rpt"; then
-  grep -A 2 'violation type' "$work/branches_drc.rpt" | head -n 30
-  echo "metal_eco: the branches leave routing violations"
-  exit 1
-fi
-
-# Branches spliced into the patched layout
-python3 eco/metal_eco.py splice --patched "$work/patched.def" --scratch "$work/scratch.def" \
-  --routed "$work/scratch_routed.def" $lefs --out "$work/routed.def"
+# Branches routed one at a time with every other wire held, and spliced
+python3 eco/metal_eco.py route --patched "$work/patched.def" --connections "$work/connections.txt" $lefs \
+  --router "$ECO_LAYOUT_RUN eco/route_branches.tcl" --work "$work" --out "$work/routed.def"
 
 # Fill redone on the branch layers, and the final files
 python3 -c "
