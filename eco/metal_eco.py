@@ -617,6 +617,82 @@ def conflicts(layout, name, elements, routed, spacing):
     return found
 
 
+def element_points(element):
+    """Layer and points of a wire or via element"""
+    tokens = element.replace('(', ' ( ').replace(')', ' ) ').split()
+    points = []
+    at = 1
+    while at < len(tokens):
+        if tokens[at] == '(':
+            end = tokens.index(')', at)
+            values = tokens[at + 1:end]
+            x = points[-1][0] if values[0] == '*' else int(values[0])
+            y = points[-1][1] if values[1] == '*' else int(values[1])
+            points.append((x, y))
+            at = end + 1
+        else:
+            at += 1
+    return tokens[0], points
+
+
+def trim_branch(layout, net, branch, new_pins):
+    """The branch up to where it first meets the net's wiring, joined there at a point"""
+    old = [(element, layout.element_shapes(element)) for element in net.routes]
+    new = [(element, layout.element_shapes(element)) for element in branch]
+    pin_shapes = [layout.pin_shapes(*pin) for pin in new_pins]
+
+    def touch(first, second):
+        return any(layer == other_layer and overlaps(rect, other_rect)
+                   for layer, rect in first for other_layer, other_rect in second)
+
+    def join_at(index, routes):
+        """A point of the element that the old wiring shares, or an old wire to split there"""
+        layer, points = element_points(new[index][0])
+        layers = {layer} | {via_layer for via_layer, _ in new[index][1]}
+        for point in points:
+            for position, element in enumerate(routes):
+                old_layer, old_points = element_points(element)
+                if old_layer not in layers:
+                    continue
+                if point in old_points:
+                    return None
+                if len(old_points) == 2 and element.split()[-1] not in layout.lef.vias \
+                        and 'RECT' not in element:
+                    (x1, y1), (x2, y2) = old_points
+                    if (x1 == x2 == point[0] and min(y1, y2) < point[1] < max(y1, y2)) or \
+                            (y1 == y2 == point[1] and min(x1, x2) < point[0] < max(x1, x2)):
+                        return (position, [f'{old_layer} ( {x1} {y1} ) ( {point[0]} {point[1]} )',
+                                           f'{old_layer} ( {point[0]} {point[1]} ) ( {x2} {y2} )'])
+        return False
+
+    # From the new pins along the branch, stopping where it meets the old
+    # wiring at a shared point
+    kept = set(index for index, (_, shapes) in enumerate(new)
+               if any(touch(shapes, pin) for pin in pin_shapes))
+    frontier = list(kept)
+    contacts = {}
+    while frontier:
+        index = frontier.pop()
+        if any(touch(new[index][1], shapes) for _, shapes in old):
+            join = join_at(index, net.routes)
+            if join is not False:
+                contacts[index] = join
+                continue
+        for other, (_, shapes) in enumerate(new):
+            if other not in kept and touch(new[index][1], shapes):
+                kept.add(other)
+                frontier.append(other)
+
+    routes = list(net.routes)
+    for index in contacts:
+        join = join_at(index, routes)
+        if join:
+            position, pieces = join
+            routes[position:position + 1] = pieces
+    net.routes = routes
+    return [new[index][0] for index in sorted(kept)]
+
+
 def run_route(options):
     lef = Lef()
     for path in options.lef:
@@ -672,6 +748,11 @@ def run_route(options):
     new_shapes = []
     for name, elements in routed.items():
         net = layout.nets[name]
+        if connections[name]['origin'] and net.routes:
+            new_pins = [pin for pin in connections[name]['pins'] if pin != connections[name]['origin']]
+            trimmed = trim_branch(layout, net, elements, new_pins)
+            print(f'route: {name}, branch trimmed from {len(elements)} to {len(trimmed)} elements')
+            elements = trimmed
         net.routes = net.routes + elements
         net.changed = True
         new_shapes += [shape for element in elements for shape in layout.element_shapes(element)]
