@@ -6,7 +6,7 @@ ECO_DIR     = build/eco
 ECO_SRC     = $(ECO_DIR)/src
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
 
-.PHONY: eco-src eco-synth eco-layout eco-base-faults eco-views eco-checks eco-function signoff-eco ci-eco
+.PHONY: eco-src eco-synth eco-layout eco-base-faults eco-views eco-checks eco-function signoff-eco ci-eco eco-taps
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -110,6 +110,24 @@ eco-checks: $(ECO_FILES)
 	  CHECK_DIR=$(ECO_DIR)/checks || status=1; \
 	exit $$status
 
+# Slew of every net that gained a pin, and the flag's shift hold and setup,
+# at both corners in mode shift and at the slow corner in mode func
+ECO_TAPS_DIR = $(ECO_DIR)/taps
+ECO_TAPS     = shift:fast shift:slow func:slow
+
+eco-taps: eco/report_taps.tcl $(ECO_FILES)
+	mkdir -p $(ECO_TAPS_DIR)
+	status=0; \
+	for run in $(ECO_TAPS); do \
+	  mode=$${run%%:*}; corner=$${run##*:}; \
+	  TAPS_MODE=$$mode TAPS_CORNER=$$corner TAPS_DEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def \
+	  TAPS_SPEF=$(ECO_TAPS_DIR)/taps_$${mode}_$$corner.spef TAPS_REPORT=$(ECO_TAPS_DIR)/taps_$${mode}_$$corner.txt \
+	  TAPS_CONNECTIONS=$(ECO_DIR)/work/connections.txt TAPS_FLAG=$(SPARE_PREFIX)27_flop0 \
+	    $(VIEW_RUN) eco/report_taps.tcl > $(ECO_TAPS_DIR)/taps_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h -e '^report_taps' -e '^Error' $(ECO_TAPS_DIR)/taps_$${mode}_$$corner.log; \
+	done; \
+	exit $$status
+
 # Everything from the sources: release 1.3's layout, the change, its views,
 # the sign-off of the change, and on its results the figures of the layout
 signoff-eco: $(ECO_FILES) $(ECO_SYNTH_DIR)/tnr.v
@@ -117,6 +135,7 @@ signoff-eco: $(ECO_FILES) $(ECO_SYNTH_DIR)/tnr.v
 	$(MAKE) eco-views || status=1; \
 	signoff run eco/tnr.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-taps || status=1; \
 	$(MAKE) em EM_SIGNOFF_RUN=$(ECO_SIGNOFF_OUT) EM_DEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def EM_DIR=$(ECO_DIR)/em || status=1; \
 	$(MAKE) count COUNT_STAGE=$(ECO_FINAL_DIR)/$(DESIGN_NAME).odb COUNT_OUT=$(ECO_DIR)/count \
 	  COUNT_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics COUNT_POWER=$(ECO_SIGNOFF_OUT)/power/instances.tsv || status=1; \
