@@ -6,7 +6,7 @@ ECO_DIR     = build/eco
 ECO_SRC     = $(ECO_DIR)/src
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
 
-.PHONY: eco-src eco-synth eco-layout eco-base-faults eco-views eco-checks eco-function signoff-eco ci-eco eco-taps
+.PHONY: eco-src eco-synth eco-layout eco-base-faults eco-views eco-checks eco-function signoff-eco ci-eco eco-taps eco-taps-faults
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -128,6 +128,26 @@ eco-taps: eco/report_taps.tcl $(ECO_FILES)
 	done; \
 	exit $$status
 
+# Limits cut below the measured slews, and a net that the layout lacks, must
+# each fail the report
+eco-taps-faults: eco/report_taps.tcl $(ECO_FILES)
+	mkdir -p $(ECO_TAPS_DIR)/faults
+	grep -v '^eco_refused_n ' $(ECO_DIR)/work/connections.txt > $(ECO_TAPS_DIR)/faults/connections.txt
+	echo 'eco_absent origin=none' >> $(ECO_TAPS_DIR)/faults/connections.txt
+	for fault in limits net; do \
+	  limits=; connections=$(ECO_DIR)/work/connections.txt; \
+	  if [ $$fault = limits ]; then limits='clock 0.01 data 0.01'; reason='nets over their limit'; \
+	  else connections=$(ECO_TAPS_DIR)/faults/connections.txt; reason='no net eco_absent'; fi; \
+	  if TAPS_MODE=shift TAPS_CORNER=fast TAPS_DEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def TAPS_LIMITS="$$limits" \
+	     TAPS_SPEF=$(ECO_TAPS_DIR)/faults/$$fault.spef TAPS_REPORT=$(ECO_TAPS_DIR)/faults/$$fault.txt \
+	     TAPS_CONNECTIONS=$$connections TAPS_FLAG=$(SPARE_PREFIX)27_flop0 \
+	     $(VIEW_RUN) eco/report_taps.tcl > $(ECO_TAPS_DIR)/faults/$$fault.log 2>&1; then \
+	    echo "eco-taps-faults: report passed with fault $$fault"; exit 1; \
+	  fi; \
+	  grep -q "$$reason" $(ECO_TAPS_DIR)/faults/$$fault.log || { echo "eco-taps-faults: $$fault failed, but not on '$$reason'"; exit 1; }; \
+	  echo "eco-taps-faults: report failed with fault $$fault: $$reason"; \
+	done
+
 # Everything from the sources: release 1.3's layout, the change, its views,
 # the sign-off of the change, and on its results the figures of the layout
 signoff-eco: $(ECO_FILES) $(ECO_SYNTH_DIR)/tnr.v
@@ -135,7 +155,7 @@ signoff-eco: $(ECO_FILES) $(ECO_SYNTH_DIR)/tnr.v
 	$(MAKE) eco-views || status=1; \
 	signoff run eco/tnr.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
-	$(MAKE) eco-taps || status=1; \
+	$(MAKE) eco-taps eco-taps-faults || status=1; \
 	$(MAKE) em EM_SIGNOFF_RUN=$(ECO_SIGNOFF_OUT) EM_DEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def EM_DIR=$(ECO_DIR)/em || status=1; \
 	$(MAKE) count COUNT_STAGE=$(ECO_FINAL_DIR)/$(DESIGN_NAME).odb COUNT_OUT=$(ECO_DIR)/count \
 	  COUNT_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics COUNT_POWER=$(ECO_SIGNOFF_OUT)/power/instances.tsv || status=1; \

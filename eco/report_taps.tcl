@@ -27,6 +27,9 @@ puts $report ""
 
 # Worst transition over each net's load pins, with the limit of its kind
 set limits {clock 0.21 data 1.4}
+if {[info exists ::env(TAPS_LIMITS)] && $::env(TAPS_LIMITS) ne ""} {
+  set limits $::env(TAPS_LIMITS)
+}
 set worst_over 0
 puts $report [format "%-28s %-6s %6s %10s %8s" Net Kind Loads "Slew (ns)" Limit]
 set connections [open $::env(TAPS_CONNECTIONS)]
