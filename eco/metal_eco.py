@@ -367,6 +367,11 @@ def remove_pin(layout, net, pin):
                     continue
                 if touching(element_shapes, pin_shapes):
                     continue
+                # An element on a frozen via keeps its landing, for min area
+                if any(touching(element_shapes, elements[other][1]) and
+                       any(layer not in ROUTE_LAYERS for layer, _ in elements[other][1])
+                       for other in range(len(elements)) if other != index and other not in removed):
+                    continue
                 neighbours = [other for other in range(len(elements))
                               if other != index and other not in removed
                               and touching(element_shapes, elements[other][1])]
@@ -374,6 +379,12 @@ def remove_pin(layout, net, pin):
                     removed.add(index)
                     following.add(index)
         frontier = following
+
+    # A net left with its driver alone keeps no wiring
+    left = [other for other in net.pins if other[0] != 'PIN']
+    if len(left) == 1 and layout.direction(*left[0]) == 'OUTPUT':
+        removed |= set(index for index, (_, element_shapes) in enumerate(elements)
+                       if all(layer in ROUTE_LAYERS for layer, _ in element_shapes))
 
     for index in removed:
         for layer, _ in elements[index][1]:
@@ -635,7 +646,7 @@ def element_points(element):
     return tokens[0], points
 
 
-def trim_branch(layout, net, branch, new_pins):
+def trim_branch(layout, net, branch, new_pins, origin=None):
     """The branch up to where it first meets the net's wiring, joined there at a point"""
     old = [(element, layout.element_shapes(element)) for element in net.routes]
     new = [(element, layout.element_shapes(element)) for element in branch]
@@ -690,7 +701,44 @@ def trim_branch(layout, net, branch, new_pins):
             position, pieces = join
             routes[position:position + 1] = pieces
     net.routes = routes
-    return [new[index][0] for index in sorted(kept)]
+    branch = [new[index][0] for index in sorted(kept)]
+    if origin is None:
+        return branch
+
+    # A branch that lands on the origin pin beside the old via would put a
+    # second cut on the pin. Its via becomes a Metal2 jog to the old via.
+    origin_shapes = layout.pin_shapes(*origin)
+    old_vias = [element_points(element)[1][0] for element in routes
+                if element.split()[0] == 'Metal1' and element.split()[-1] in layout.lef.vias
+                and touch(layout.element_shapes(element), origin_shapes)]
+    if not old_vias:
+        return branch
+    landing = [element for element in branch if touch(layout.element_shapes(element), origin_shapes)]
+    landing += [element for element in branch if element not in landing
+                and element.split()[0] == 'Metal1' and element.split()[-1] in layout.lef.vias
+                and any(other.split()[0] == 'Metal1' and
+                        touch(layout.element_shapes(element), layout.element_shapes(other))
+                        for other in landing)]
+    joined = []
+    for element in branch:
+        if element not in landing:
+            joined.append(element)
+            continue
+        if element.split()[0] == 'Metal1' and element.split()[-1] in layout.lef.vias:
+            x, y = element_points(element)[1][0]
+            target = min(old_vias, key=lambda point: abs(point[0] - x) + abs(point[1] - y))
+            if (x, y) == target:
+                continue
+            if x == target[0] or y == target[1]:
+                joined.append(f'Metal2 ( {x} {y} ) ( {target[0]} {target[1]} )')
+            else:
+                joined.append(f'Metal2 ( {x} {y} ) ( {target[0]} {y} )')
+                joined.append(f'Metal2 ( {target[0]} {y} ) ( {target[0]} {target[1]} )')
+            continue
+        if element.split()[0] == 'Metal1':
+            continue
+        joined.append(element)
+    return joined
 
 
 def run_route(options):
@@ -745,13 +793,21 @@ def run_route(options):
         print(f'route: {name}, {len(net.routes)} elements, {blocked} shapes held')
 
     # Branches spliced into their nets
+    with open(os.path.join(options.work, 'branches.txt'), 'w') as handle:
+        for name, elements in sorted(routed.items()):
+            handle.write(f'{name}\n' + ''.join(f'  {element}\n' for element in elements))
     new_shapes = []
     for name, elements in routed.items():
         net = layout.nets[name]
         if connections[name]['origin'] and net.routes:
             new_pins = [pin for pin in connections[name]['pins'] if pin != connections[name]['origin']]
-            trimmed = trim_branch(layout, net, elements, new_pins)
+            trimmed = trim_branch(layout, net, elements, new_pins, connections[name]['origin'])
+            crowded = conflicts(layout, name, trimmed, {}, options.spacing)
+            if crowded:
+                raise LayoutError(f'{name}: trimmed branch touches or crowds {crowded[:3]}')
             print(f'route: {name}, branch trimmed from {len(elements)} to {len(trimmed)} elements')
+            with open(os.path.join(options.work, 'branches.txt'), 'a') as handle:
+                handle.write(f'{name} trimmed\n' + ''.join(f'  {element}\n' for element in trimmed))
             elements = trimmed
         net.routes = net.routes + elements
         net.changed = True
