@@ -17,6 +17,7 @@ FANOUT_LIMIT = 8
 ROUTE_LAYERS = ('Metal1', 'Via1', 'Metal2', 'Via2', 'Metal3')
 WINDOW_MARGIN = 30000
 ORIGIN_MARGIN = 1000
+NOTCH_REACH = 600
 
 BUFFERS = ('sg13g2_buf_', 'sg13g2_inv_')
 CLOCK_GATES = ('sg13g2_slgcp_', 'sg13g2_lgcp_')
@@ -700,8 +701,31 @@ def trim_branch(layout, net, branch, new_pins, origin=None):
         if join:
             position, pieces = join
             routes[position:position + 1] = pieces
+
+    # A new via beside an old one on the same wire leaves a notch between
+    # their landings, which a patch over both closes
+    patches = []
+    for index in contacts:
+        element = new[index][0]
+        if element.split()[-1] not in layout.lef.vias:
+            continue
+        point = element_points(element)[1][0]
+        for old_element, old_shapes in old:
+            if old_element.split()[-1] not in layout.lef.vias:
+                continue
+            old_point = element_points(old_element)[1][0]
+            if old_point == point or (old_point[0] != point[0] and old_point[1] != point[1]):
+                continue
+            for layer, rect in new[index][1]:
+                for old_layer, old_rect in old_shapes:
+                    if layer == old_layer and layer.startswith('Metal') and \
+                            overlaps(rect, old_rect, NOTCH_REACH) and not overlaps(rect, old_rect):
+                        box = (min(rect[0], old_rect[0]), min(rect[1], old_rect[1]),
+                               max(rect[2], old_rect[2]), max(rect[3], old_rect[3]))
+                        patches.append(f'{layer} ( {point[0]} {point[1]} ) RECT ( {box[0] - point[0]} '
+                                       f'{box[1] - point[1]} {box[2] - point[0]} {box[3] - point[1]} )')
     net.routes = routes
-    branch = [new[index][0] for index in sorted(kept)]
+    branch = [new[index][0] for index in sorted(kept)] + patches
     if origin is None:
         return branch
 
