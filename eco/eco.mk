@@ -6,7 +6,7 @@ ECO_DIR     = build/eco
 ECO_SRC     = $(ECO_DIR)/src
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
 
-.PHONY: eco-src eco-synth eco-layout eco-base-faults eco-views eco-checks eco-function signoff-eco ci-eco eco-taps eco-taps-faults
+.PHONY: eco-src eco-synth eco-layout eco-base-faults eco-views eco-checks eco-function signoff-eco ci-eco eco-taps eco-taps-faults eco-picture
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -169,3 +169,9 @@ ci-eco: $(ECO_SRC)/design.json
 	$(MAKE) eco-layout || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
+
+# Picture of the branches over group 27 and the register block's flops
+eco-picture: eco/draw_change.py $(ECO_FILES)
+	python3 eco/draw_change.py $(ECO_FINAL_DIR)/$(DESIGN_NAME).def --branches $(ECO_DIR)/work/branches.txt \
+	  --lef $(TECH_LEF) --lef $(SC_LEF) $(addprefix --lef ,$(ADDITIONAL_LEFS)) \
+	  --area 1290 0 1480 115 --width 1100 --out doc/images/tnr_change.png
