@@ -559,3 +559,10 @@ holds 426 flops. It is clocked from the ungated leaf
 ``apb_reset_tree_1_1017199``, and its ``SCE`` pin hangs on a ``scan_en``
 buffer with a free load. ``make eco-layout`` builds the change on release
 1.3's rebuilt layout, and its views are in ``eco/views``.
+
+The ``core_clk`` reference arrival is that of release 1.3 to the
+picosecond. The ``apb_clk`` reference arrival moves from 1.215 to 1.407 ns
+to 1.220 to 1.404 ns at the slow corner and from 0.499 to 0.582 ns to 0.499
+to 0.583 ns at the fast one (model check of the views), so a chip tree
+balanced to release 1.3 needs no change. The constraint views name another
+``apb_clk`` reference register, the one now nearest the mean arrival.
