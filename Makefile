@@ -603,6 +603,7 @@ COUNT_STAGE    ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
 COUNT_OUT      ?= build/count/$(basename $(notdir $(COUNT_STAGE)))
 COUNT_SPEF_DIR ?=
 COUNT_POWER    ?=
+COUNT_USED_SPARES ?=
 COUNT_CORNERS  ?= slow fast
 
 # Reads the layout as it stands and never rebuilds it. One corner a
@@ -613,7 +614,7 @@ count: scripts/count_layout.tcl flow/sram_clock.tcl $(FUNC_SDC_FILE) $(COMMON)
 	rm -f $(COUNT_OUT)/report_*.txt $(COUNT_OUT)/summary*.txt
 	jobs=""; \
 	for corner in $(COUNT_CORNERS); do \
-	  COUNT_STAGE=$(COUNT_STAGE) COUNT_CORNER=$$corner COUNT_SPEF_DIR=$(COUNT_SPEF_DIR) \
+	  COUNT_STAGE=$(COUNT_STAGE) COUNT_CORNER=$$corner COUNT_SPEF_DIR=$(COUNT_SPEF_DIR) COUNT_USED_SPARES=$(COUNT_USED_SPARES) \
 	  COUNT_POWER=$(COUNT_POWER) COUNT_REPORT=$(COUNT_OUT)/report_$$corner.txt \
 	  COUNT_SUMMARY=$(COUNT_OUT)/summary_$$corner.txt \
 	    $(REPORT_RUN) scripts/count_layout.tcl > $(COUNT_OUT)/count_$$corner.log 2>&1 & \

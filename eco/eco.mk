@@ -157,7 +157,7 @@ signoff-eco: $(ECO_FILES) $(ECO_SYNTH_DIR)/tnr.v
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-taps eco-taps-faults || status=1; \
 	$(MAKE) em EM_SIGNOFF_RUN=$(ECO_SIGNOFF_OUT) EM_DEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def EM_DIR=$(ECO_DIR)/em || status=1; \
-	$(MAKE) count COUNT_STAGE=$(ECO_FINAL_DIR)/$(DESIGN_NAME).odb COUNT_OUT=$(ECO_DIR)/count \
+	$(MAKE) count COUNT_STAGE=$(ECO_FINAL_DIR)/$(DESIGN_NAME).odb COUNT_OUT=$(ECO_DIR)/count COUNT_USED_SPARES=$(ECO_USED) \
 	  COUNT_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics COUNT_POWER=$(ECO_SIGNOFF_OUT)/power/instances.tsv || status=1; \
 	exit $$status
 

@@ -222,12 +222,32 @@ proc clock_path {net} {
 # ----------------------------------------------------------------------------
 
 # {pin {kind inst root cells gates}}: register clock pins and SRAM clock pins
-# Spare flops have their clock pins tied low and are no sinks
+# Spare flops have their clock pins tied low and are no sinks, unless a
+# metal change put them to use (COUNT_USED_SPARES lists those)
+set used_spares [dict create]
+if {[info exists ::env(COUNT_USED_SPARES)] && $::env(COUNT_USED_SPARES) ne ""} {
+  if {![file readable $::env(COUNT_USED_SPARES)]} {
+    fail "no list of used spares at '$::env(COUNT_USED_SPARES)'"
+  }
+  set list [open $::env(COUNT_USED_SPARES)]
+  while {[gets $list line] >= 0} {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line ne ""} {
+      if {[$block findInst [lindex $line 0]] eq "NULL"} {
+        fail "used spare [lindex $line 0] is not in $stage"
+      }
+      dict set used_spares [lindex $line 0] 1
+    }
+  }
+  close $list
+  puts "count_layout: [dict size $used_spares] used spares counted as functional cells"
+}
 set sinks [dict create]
 set spare_flops 0
 foreach inst [$block getInsts] {
   set role [master_role [$inst getMaster]]
-  if {$role eq "register" && [string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+  if {$role eq "register" && [string match $::env(SPARE_PREFIX)* [$inst getName]] &&
+      ![dict exists $used_spares [$inst getName]]} {
     incr spare_flops
   } elseif {$role eq "register"} {
     foreach iterm [$inst getITerms] {
