@@ -24,9 +24,31 @@ gives the sign-off run that made its figures.
    1.3     9d44811  r27    spare cells, revision in metal, electromigration,
                            transition limits, layout of 5754df8 (recorded in
                            r26)
+   1.3.1   5f3a9d9  r29    release 1.3 with the refused-commit flag and
+                           revision 0x02 in metal alone (recorded in r28)
    ======= ======== ====== =====================================================
 
-1 Release 1.3
+1 Release 1.3.1
+===============
+
+Release 1.3.1 is release 1.3 with one functional change in metal alone:
+the sticky refused-commit flag ``STATUS[4]``, its clear bit ``CTRL[1]`` and
+revision 0x02 (interface specification, section 6.1; specification, section
+9.6). Release 1.3's RTL, bench, flow and sign-off configuration are
+unchanged, so ``make signoff`` still builds release 1.3. The change is the
+stage ``make eco-layout`` on release 1.3's rebuilt layout, which it first
+checks against the committed fingerprint, with its RTL and bench changes
+as patches in ``eco/`` and its own sign-off configuration
+``eco/tnr.toml``. Release 1.3.1 is commit 5f3a9d9. Its record run r28 wrote
+the figures of name ``tnr-eco`` into ``runs/signoff.csv``, and run r29
+built it from a clean checkout with ``make signoff-eco
+SIGNOFF_ARGS=--release``: every check that it finished passed but DRC,
+which failed on TM2.c alone, and its faults and record checks had not
+finished when the release landed. The targets table and the open
+items are in the README, and the records are ``runs/r28_change.rst`` and
+``runs/r29_release.rst``.
+
+2 Release 1.3
 =============
 
 Release 1.3 is a base-layer release. It keeps the function, the ports, the
@@ -45,7 +67,7 @@ verdict is SIGNOFF FAIL with that one open item. The targets table and the
 open items are in the README, and the records are ``runs/r25_spares.rst``,
 ``runs/r26_record.rst`` and ``runs/r27_release.rst``.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 is commit bbed9f9. It designs the ``core_clk`` and ``apb_clk``
@@ -94,7 +116,7 @@ cells between and below them, and the TopMetal1 supply straps:
 .. image:: images/tnr_routed.png
    :width: 600
 
-3 Release 1.1.1
+4 Release 1.1.1
 ===============
 
 Release 1.1.1 is commit cf21298. It keeps the RTL, the outline and the
@@ -156,7 +178,7 @@ The testbench changed as follows.
   kept through an APB reset from the reset pin, and states the set that a
   reload delivers after an APB reset during it.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is commit 198446d. It keeps the RTL, the outline, the pins, the
