@@ -634,7 +634,7 @@ count: scripts/count_layout.tcl flow/sram_clock.tcl $(FUNC_SDC_FILE) $(COMMON)
 # Bad inputs, each of which must fail the count for its own reason
 COUNT_FAULT_DIR      ?= build/count/faults
 COUNT_TREELESS_STAGE ?= $(FLOW_DIR)/8_detail_place.odb
-COUNT_FAULT_CASES     = no_tree spef power_missing power_cut power_empty
+COUNT_FAULT_CASES     = no_tree spef power_missing power_cut power_empty used_missing used_unknown
 
 count-faults: scripts/count_layout.tcl
 	@test -n "$(COUNT_SPEF_DIR)" -a -r "$(COUNT_POWER)" || \
@@ -643,18 +643,23 @@ count-faults: scripts/count_layout.tcl
 	head -n 40 $(COUNT_POWER) > $(COUNT_FAULT_DIR)/power_cut.tsv
 	sed -n 41p $(COUNT_POWER) | cut -f 1-5 >> $(COUNT_FAULT_DIR)/power_cut.tsv
 	head -n 1 $(COUNT_POWER) > $(COUNT_FAULT_DIR)/power_empty.tsv
+	rm -f $(COUNT_FAULT_DIR)/used_missing.txt
+	printf '%s\n' '# planted: a used spare that no layout has' 'spare_no_such_group_flop0' > $(COUNT_FAULT_DIR)/used_unknown.txt
 	@status=0; \
 	for fault in $(COUNT_FAULT_CASES); do \
-	  stage=$(COUNT_STAGE); spef=$(COUNT_SPEF_DIR); power=$(COUNT_POWER); \
+	  stage=$(COUNT_STAGE); spef=$(COUNT_SPEF_DIR); power=$(COUNT_POWER); used=$(COUNT_USED_SPARES); \
 	  case $$fault in \
 	    no_tree)       stage=$(COUNT_TREELESS_STAGE); spef=; power=; reason='no clock tree in' ;; \
 	    spef)          spef=$(COUNT_FAULT_DIR)/no_spef; reason='no single slow SPEF in' ;; \
 	    power_missing) power=$(COUNT_FAULT_DIR)/power_missing.tsv; reason='no power file at' ;; \
 	    power_cut)     power=$(COUNT_FAULT_DIR)/power_cut.tsv; reason='fields, wanted 6' ;; \
 	    power_empty)   power=$(COUNT_FAULT_DIR)/power_empty.tsv; reason='empty section Power' ;; \
+	    used_missing)  used=$(COUNT_FAULT_DIR)/used_missing.txt; reason='no list of used spares at' ;; \
+	    used_unknown)  used=$(COUNT_FAULT_DIR)/used_unknown.txt; reason='is not in' ;; \
 	  esac; \
 	  if $(MAKE) --no-print-directory count COUNT_CORNERS=slow COUNT_STAGE=$$stage COUNT_SPEF_DIR=$$spef \
-	       COUNT_POWER=$$power COUNT_OUT=$(COUNT_FAULT_DIR)/$$fault > $(COUNT_FAULT_DIR)/$$fault.log 2>&1; then \
+	       COUNT_POWER=$$power COUNT_USED_SPARES=$$used COUNT_OUT=$(COUNT_FAULT_DIR)/$$fault \
+	       > $(COUNT_FAULT_DIR)/$$fault.log 2>&1; then \
 	    echo "count-faults: count passed with fault $$fault"; status=1; \
 	  elif grep -q "^count_layout: .*$$reason" $(COUNT_FAULT_DIR)/$$fault.log; then \
 	    echo "count-faults: count failed with fault $$fault"; \
