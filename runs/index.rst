@@ -48,6 +48,7 @@ tree. Cells count standard cells and SRAMs.
    r27    5150b9e, release 1.3 at 9d44811         release run     +0.692   0        +0.092   none       1 open 813,067     42,332
    r28    a3235d7 patch, change at 6e303f8        record 9 checks +0.692   0        +0.074   none       n/a    813,067     42,332
    r29    a3235d7 patch, 1.3.1 at 5f3a9d9         release run     +0.692   0        +0.074   none       1 open 813,067     42,332
+   r30    5150b9e, release 1.3 again at a234361   release run     +0.692   0        +0.092   none       1 open 813,067     42,332
    ====== ======================================= =============== ======== ======== ======== ========== ====== =========== ========
 
 In r04 the hold figure is at the fast corner, and the overflow column counts
@@ -70,8 +71,9 @@ Records: ``r01_first_synthesis.rst`` (r01 and r02), ``r03_first_placement.rst``,
 ``r23_tree_power.rst``, ``r24_release.rst``, ``r25_spares.rst`` and
 ``r26_record.rst`` (with ``r26_em.txt``, ``r26_spares.txt`` and
 ``r26_paths.txt``), ``r27_release.rst``, ``r28_change.rst`` and
-``r29_release.rst``. In r29 the slack figures are r28's on the same layout,
-since r29 had not finished when it was recorded.
+``r29_release.rst``, ``r30_release13.rst``. In r29 the slack figures are r28's on the same layout,
+since r29 had not finished when it was recorded. r30 repeated release
+1.3's release run on a later commit that keeps release 1.3's sources.
 The figures in ``signoff.csv`` were written by the sign-off command's
 ``--record`` in r26, on the layout of 5754df8, and compared in r27. For release 1.2 they came
 from r22, on the layout of a198801, and were compared in r24. Before
