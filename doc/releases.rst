@@ -24,7 +24,7 @@ gives the sign-off run that made its figures.
    1.3     9d44811  r27    spare cells, revision in metal, electromigration,
                            transition limits, layout of 5754df8 (recorded in
                            r26)
-   1.3.1   5f3a9d9  r29    release 1.3 with the refused-commit flag and
+   1.3.1   0886a6a  r31    release 1.3 with the refused-commit flag and
                            revision 0x02 in metal alone (recorded in r28)
    ======= ======== ====== =====================================================
 
@@ -39,14 +39,20 @@ unchanged, so ``make signoff`` still builds release 1.3. The change is the
 stage ``make eco-layout`` on release 1.3's rebuilt layout, which it first
 checks against the committed fingerprint, with its RTL and bench changes
 as patches in ``eco/`` and its own sign-off configuration
-``eco/tnr.toml``. Release 1.3.1 is commit 5f3a9d9. Its record run r28 wrote
-the figures of name ``tnr-eco`` into ``runs/signoff.csv``, and run r29
-built it from a clean checkout with ``make signoff-eco
-SIGNOFF_ARGS=--release``: every check that it finished passed but DRC,
-which failed on TM2.c alone, and its faults and record checks had not
-finished when the release landed. The targets table and the open
-items are in the README, and the records are ``runs/r28_change.rst`` and
-``runs/r29_release.rst``.
+``eco/tnr.toml``. Release 1.3.1 is commit 0886a6a, first named as
+5f3a9d9, whose ``make count`` did not yet read the list of used spares.
+Its record run r28 wrote the figures of name ``tnr-eco`` into
+``runs/signoff.csv``. Run r29 built 5f3a9d9 from a clean checkout but was
+stopped before its faults check ended, and run r31 built 0886a6a from a
+clean checkout with ``make signoff-eco SIGNOFF_ARGS=--release``: 32 checks
+passed, ``[frozen]`` and the zero-cell goals among them, the 31 planted
+faults were caught, the record matched 16 of 16 items, and DRC failed on
+TM2.c alone, so the release verdict is SIGNOFF FAIL with that one open
+item, as for release 1.3. Run r30 repeated release 1.3's release run on a
+later commit with the same verdict and figures. The targets table and the
+open items are in the README, and the records are ``runs/r28_change.rst``,
+``runs/r29_release.rst``, ``runs/r30_release13.rst`` and
+``runs/r31_release.rst``.
 
 2 Release 1.3
 =============

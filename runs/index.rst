@@ -49,6 +49,7 @@ tree. Cells count standard cells and SRAMs.
    r28    a3235d7 patch, change at 6e303f8        record 9 checks +0.692   0        +0.074   none       n/a    813,067     42,332
    r29    a3235d7 patch, 1.3.1 at 5f3a9d9         release run     +0.692   0        +0.074   none       1 open 813,067     42,332
    r30    5150b9e, release 1.3 again at a234361   release run     +0.692   0        +0.092   none       1 open 813,067     42,332
+   r31    a3235d7 patch, 1.3.1 at 0886a6a         release run     +0.692   0        +0.074   none       1 open 813,067     42,332
    ====== ======================================= =============== ======== ======== ======== ========== ====== =========== ========
 
 In r04 the hold figure is at the fast corner, and the overflow column counts
@@ -71,7 +72,7 @@ Records: ``r01_first_synthesis.rst`` (r01 and r02), ``r03_first_placement.rst``,
 ``r23_tree_power.rst``, ``r24_release.rst``, ``r25_spares.rst`` and
 ``r26_record.rst`` (with ``r26_em.txt``, ``r26_spares.txt`` and
 ``r26_paths.txt``), ``r27_release.rst``, ``r28_change.rst`` and
-``r29_release.rst``, ``r30_release13.rst``. In r29 the slack figures are r28's on the same layout,
+``r29_release.rst``, ``r30_release13.rst`` and ``r31_release.rst``. In r29 the slack figures are r28's on the same layout,
 since r29 had not finished when it was recorded. r30 repeated release
 1.3's release run on a later commit that keeps release 1.3's sources.
 The figures in ``signoff.csv`` were written by the sign-off command's
@@ -110,5 +111,9 @@ commit alone.
                               ``--release``: SIGNOFF OPEN)
    1.3     9d44811  r27       SIGNOFF FAIL with ``--release``: 31 checks passed,
                               faults 24 of 24, and TM2.c is open (r26 without
-                              ``--release``: SIGNOFF OPEN)
+                              ``--release``: SIGNOFF OPEN; r30 the same on
+                              a234361)
+   1.3.1   0886a6a  r31       SIGNOFF FAIL with ``--release``: 32 checks passed,
+                              ``[frozen]`` among them, faults 31 of 31, and
+                              TM2.c is open (r28: record of nine checks)
    ======= ======== ========= ====================================================

@@ -42,7 +42,7 @@ both in the list:
    spare_27   clock  clock_apb_leaf22396       clkbuf_apb_leaf22554          6    185.9   0.173   0.348   0.21 miss
    spare_27   reset  apb_reset_tree_1_1017199  apb_reset_tree_1_1017210      7    273.1   0.106   0.195   1.40 pass
 
-The gate patch takes nine gates and one flop of the group: both NAND2,
+The gate patch takes eight gates and one flop of the group: both NAND2,
 both NOR2, the multiplexer (``A0`` left on its tie-low), one inverter, the
 AOI21, the OAI21 and one scan flop. The flag sits on chain 8 between
 ``access_error`` and ``access_valid``, which share its clock leaf.
