@@ -114,9 +114,6 @@ the EM ratios, and the count's summary, which differs from the one of the
 working tree's layout only in the paths of its parasitics and power files.
 The count's nine used spares are the eight gates and the flop of group 27.
 
-When this record was written, r31 had finished the fingerprint, the base
-fault, the spare report, the scan shift, the stall checks and the taps in
-mode shift at both corners; the lines above from those are r31's. Its taps
-in mode func, the taps' faults, ``make em`` and ``make count`` were still
-running, and the lines above from them come from the 09:45 attempt on the
-same commit, whose DEF and GDS equal r31's to the byte.
+All lines above are r31's own, and the 09:45 attempt gave the same. The
+make ended with status 2 because the sign-off verdict is SIGNOFF FAIL
+(TM2.c); every step after the sign-off run passed.
