@@ -119,9 +119,9 @@ samples by 48 lines. A beat is one line of a column, line 0 first, and
 ``tlast`` is high on the 48th beat. For the block row at line y (a multiple
 of 8), the column lines are frame lines y-20 to y+27. Column k of a row holds
 samples 16(k-2) to 16(k-2)+15, so columns 0 and 1 are left padding that the
-source supplies. A row of width W samples (a multiple of 16) takes columns 0
-to W/16+2. The content of the padding and of lines outside the frame is the
-source's choice.
+source supplies. A row of width W samples takes columns 0 to W/16+2. W is
+any multiple of 16 from 16 up, and it may change at any row start. The
+content of the padding and of lines outside the frame is the source's choice.
 
 .. table:: Feed sideband
 
@@ -134,16 +134,17 @@ source's choice.
 
 All five bits must be 0 on every other beat. A ``tlast`` that differs from the
 beat count (high on another beat, or low on a 48th beat) sets
-``FWD_FRAMING`` or ``LTR_FRAMING``.
+``FWD_FRAMING`` or ``LTR_FRAMING``. Columns always follow the beat count.
 
 Each feed writes into a ring of five columns. A column is accepted only into
 words whose previous column has been read for the last time, so ``tready``
 falls whenever the ring is full. To keep the full rate, a feed must deliver
-the last 32 beats of each column within 39 cycles after ``tready`` rises for
-them, and 48 beats in every 64 cycles on average. The ring gives those beats
-40 cycles, of which the registered ``tready`` takes one. A late column holds the
-scoring of the block that needs it, which lowers throughput and loses no
-data.
+48 beats in every 64 cycles on average and the last 32 beats of each column
+within 39 cycles after ``tready`` rises for them, counted from the edge at
+which ``tready`` rises for line 16 to the edge that takes line 47. The ring
+gives those beats 40 cycles, of which the registered ``tready`` takes one. A
+late column holds the scoring of the block that needs it, which lowers
+throughput and loses no data.
 
 4 Output
 ========
@@ -233,8 +234,12 @@ register read as 0, and writes to them are ignored.
 request has returned to idle. While no frame starts, a commit stays pending,
 so ``BUSY`` stays high and later commits are refused until the next frame.
 ``BUSY`` is also high while the core reloads the settings after a core reset.
-The framing bits are sticky. A core reset clears them, and an APB reset does
-not.
+``BUSY`` reads low at most 8 ``apb_clk`` cycles after the first output beat of
+the frame that takes the commit appears, and during a reload at most 12
+cycles after the core reset ends and 16 after an APB reset ends, whichever is
+later. An APB reset ends the request, so ``BUSY`` reads low after it unless
+the core is reloading. The framing bits are sticky. A core reset clears them,
+and an APB reset does not.
 
 Status from the core reaches ``STATUS`` through two-flop synchronizers, so it
 lags the core by up to three ``apb_clk`` cycles, and ``BUSY`` rises for a
@@ -243,7 +248,8 @@ commit in that gap is accepted and also serves the reload. An APB reset
 clears the synchronizers. A ``STATUS`` read that completes before the sixth
 ``apb_clk`` edge after the APB reset pin rises may therefore return 0 for the
 framing bits and for a ``BUSY`` that the core holds high, and later reads
-show the core's status again.
+show the core's status again. A commit that completes before that edge is
+accepted and, during a reload, also serves it.
 
 ``COMMIT_REFUSED`` is sticky and lets software that never sees
 ``apb_pslverr`` find a refused commit. It is set at the ``apb_clk`` edge that
@@ -270,9 +276,10 @@ The core loads the shadow into its active settings when the first block of a
 frame (sideband bit 33) enters the blend. The settings therefore change
 between frames and never within one. A commit that completes before the first
 beat of a frame's first block is accepted takes effect with that frame. A
-commit that completes after the first output beat of a frame takes effect
-with the next frame. A commit that completes between those two beats takes
-effect, whole, with that frame or with the next one.
+commit that completes after the frame's first output beat appears
+(``out_tvalid`` high) takes effect with the next frame. A commit that
+completes between those two beats takes effect, whole, with that frame or
+with the next one.
 
 After a core reset alone the core reloads the most recently committed
 settings, and they take effect at once. No block is started until they have
@@ -330,10 +337,11 @@ The outputs take the values below while their domain is in reset.
 While a domain is in reset its ports accept nothing. ``cur_tready``,
 ``fwd_tready`` and ``ltr_tready`` stay low up to the third ``core_clk`` edge
 after ``core_rst_n`` rises, so the first beat can be taken at the fourth edge.
-The first transfer after a core reset may come in the first cycle in which
-its ready is high. ``apb_pready`` stays low up to the third ``apb_clk`` edge
-after ``apb_rst_n`` rises, and an APB transfer may be started at any time,
-also during the reset (section 6).
+Markers with equal tags that wait at all three ports through the reset are
+taken at the fifth edge. The first transfer after a core reset may come in
+the first cycle in which its ready is high. ``apb_pready`` stays low up to
+the third ``apb_clk`` edge after ``apb_rst_n`` rises, and an APB transfer may
+be started at any time, also during the reset (section 6).
 
 After a core reset each input discards beats until its next row-start marker
 (``cur_tuser[32]``, ``fwd_tuser[0]``, ``ltr_tuser[0]``) and holds that marker
@@ -361,64 +369,64 @@ resource.
 
 .. table:: Meeting requests
 
-   ================================================== ===============================================
-   Case                                               Outcome
-   ================================================== ===============================================
-   SRAM read and write on one word, one edge          never happens, because reads stay inside the
-                                                      clamped window and a column is written only
-                                                      after its last read has been performed
-   register write during a settings transfer          taken at once, and the shadow and the core's
-                                                      active settings are not changed
-   commit while ``BUSY`` is high                      refused with ``apb_pslverr``, and nothing
-                                                      changes
-   commit done before a frame's first input beat      takes effect with that frame (6.2)
-   commit done after a frame's first output beat      takes effect with the next frame
-   commit done between those two beats                takes effect whole with that frame or with the
-                                                      next one
-   output stall while a pending commit loads          the load waits for the stall to end, and the
-                                                      frame's first block uses the new set whole.
-                                                      A frame starts a new row, which leaves a slot
-                                                      of the blend empty, so a stall meets a pending
-                                                      load only at the end of the frame before.
-                                                      ``out_tready`` low while the skid has room is
-                                                      no stall and delays no load
-   commit after a core reset, before ``BUSY`` rises   accepted, and the reload delivers it
-   core reset during a settings transfer              the transfer completes after the reset, and the
-                                                      reloaded settings are the newest committed set
-   APB reset during a settings transfer               the core keeps the old or takes the new set
-                                                      whole
-   APB reset during the reload after a core reset     the reload is requested again after the APB
-                                                      reset, no block starts until it has landed, and
-                                                      it delivers the most recently committed set
-   APB reset during an APB transfer                   not performed, or performed at the fourth
-                                                      ``apb_clk`` edge after the reset pin rises if the
-                                                      master keeps the transfer in its access phase
-                                                      (section 6)
-   APB transfer set up while the APB domain is in     held in its access phase, and completed and
-   reset                                              performed at the fourth ``apb_clk`` edge after
-                                                      the reset pin rises (section 6)
-   refused commit with bit 1 high in the same write   ``COMMIT_REFUSED`` is set, since set takes
-                                                      priority over clear (6.1)
-   accepted commit with bit 1 high                    the commit is taken and ``COMMIT_REFUSED`` is
-                                                      cleared at the same edge (6.1)
-   APB reset asserted in the cycle in which a refused the transfer is not performed, so
-   commit would complete                              ``apb_pslverr`` is not seen and
-                                                      ``COMMIT_REFUSED`` reads 0 after the reset
-   core reset while ``COMMIT_REFUSED`` is set         the flag stays set, and only a clear or an
-                                                      APB reset clears it
-   ``STATUS`` read after an APB reset                 a read that completes before the sixth
-                                                      ``apb_clk`` edge after the reset pin rises may
-                                                      return 0 for the framing bits and ``BUSY``, and
-                                                      later reads show the core's status (6.1)
-   core reset while ``out_tvalid`` is high            ``out_tvalid`` falls without a transfer, and
-                                                      the rest of that block is never sent
-   different row tags at the resync                   every input that is behind discards up to its
-                                                      next marker (section 7)
-   back-pressure on the current input                 the beat waits at the port, and nothing is lost
-   back-pressure on a feed                            the beat waits at the port, and the scoring of
-                                                      the block that needs the column waits
-   ``out_tready`` low                                 the pipeline stops one cycle later, and no beat
-                                                      is lost or repeated
-   crossing bus during any stall or core reset        unaffected, and every write leaves exactly two
-                                                      cycles after it entered
-   ================================================== ===============================================
+   ============================================================================= ===============================================
+   Case                                                                          Outcome
+   ============================================================================= ===============================================
+   SRAM read and write on one word, one edge                                     never happens, because reads stay inside the
+                                                                                 clamped window and a column is written only
+                                                                                 after its last read has been performed
+   register write during a settings transfer                                     taken at once, and the shadow and the core's
+                                                                                 active settings are not changed
+   commit while ``BUSY`` is high                                                 refused with ``apb_pslverr``, and nothing
+                                                                                 changes
+   commit done before a frame's first input beat                                 takes effect with that frame (6.2)
+   commit done after the frame's first output beat appears (``out_tvalid`` high) takes effect with the next frame
+   commit done between those two beats                                           takes effect whole with that frame or with the
+                                                                                 next one
+   output stall while a pending commit loads                                     the load waits for the stall to end, and the
+                                                                                 frame's first block uses the new set whole.
+                                                                                 A frame starts a new row, which leaves a slot
+                                                                                 of the blend empty, so a stall meets a pending
+                                                                                 load only at the end of the frame before.
+                                                                                 ``out_tready`` low while the skid has room is
+                                                                                 no stall and delays no load
+   commit after a core reset, before ``BUSY`` rises                              accepted, and the reload delivers it
+   core reset during a settings transfer                                         the transfer completes after the reset, and the
+                                                                                 reloaded settings are the newest committed set
+   APB reset during a settings transfer                                          the core keeps the old or takes the new set
+                                                                                 whole
+   APB reset during the reload after a core reset                                the reload is requested again after the APB
+                                                                                 reset, no block starts until it has landed, and
+                                                                                 it delivers the most recently committed set
+   APB reset during an APB transfer                                              not performed, or performed at the fourth
+                                                                                 ``apb_clk`` edge after the reset pin rises if the
+                                                                                 master keeps the transfer in its access phase
+                                                                                 (section 6)
+   APB transfer set up while the APB domain is in                                held in its access phase, and completed and
+   reset                                                                         performed at the fourth ``apb_clk`` edge after
+                                                                                 the reset pin rises (section 6)
+   refused commit with bit 1 high in the same write                              ``COMMIT_REFUSED`` is set, since set takes
+                                                                                 priority over clear (6.1)
+   accepted commit with bit 1 high                                               the commit is taken and ``COMMIT_REFUSED`` is
+                                                                                 cleared at the same edge (6.1)
+   APB reset asserted in the cycle in which a refused                            the transfer is not performed, so
+   commit would complete                                                         ``apb_pslverr`` is not seen and
+                                                                                 ``COMMIT_REFUSED`` reads 0 after the reset
+   core reset while ``COMMIT_REFUSED`` is set                                    the flag stays set, and only a clear or an
+                                                                                 APB reset clears it
+   ``STATUS`` read after an APB reset                                            a read that completes before the sixth
+                                                                                 ``apb_clk`` edge after the reset pin rises may
+                                                                                 return 0 for the framing bits and ``BUSY``, and
+                                                                                 later reads show the core's status (6.1)
+   core reset while ``out_tvalid`` is high                                       ``out_tvalid`` falls without a transfer, and
+                                                                                 the rest of that block is never sent
+   different row tags at the resync                                              every input that is behind discards up to its
+                                                                                 next marker (section 7)
+   back-pressure on the current input                                            the beat waits at the port, and nothing is lost
+   back-pressure on a feed                                                       the beat waits at the port, and the scoring of
+                                                                                 the block that needs the column waits
+   ``out_tready`` low                                                            the pipeline stops one cycle later, and no beat
+                                                                                 is lost or repeated
+   crossing bus during any stall or core reset                                   unaffected, and every write leaves exactly two
+                                                                                 cycles after it entered
+   ============================================================================= ===============================================

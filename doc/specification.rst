@@ -753,7 +753,8 @@ name of its patch in ``tests/faults``.
      - ``registers``
      - commits that load with that frame
      - ``commit_request_late``
-   * - commit done after a frame's first output beat
+   * - commit done after the frame's first output beat appears
+       (``out_tvalid`` high)
      - ``registers``
      - commits that wait for the next frame
      - ``load_at_any_pair``
