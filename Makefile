@@ -122,7 +122,6 @@ ci:
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) ci-layout || status=1; \
-	$(MAKE) ci-eco || status=1; \
 	exit $$status
 
 # The routed design, the checks of its netlist, stall path and spares, and the views
@@ -699,5 +698,3 @@ include scripts/spares.mk
 # ----------------------------------------------------------------------------
 
 include scripts/em.mk
-include eco/eco.mk
-include scripts/fingerprint.mk

@@ -67,7 +67,7 @@
       "+test=rows",
       "+test=clamp +seed=3",
       "+test=ties +seed=4",
-      "+test=registers",
+      "+test=registers,refused",
       "+test=resets +seed=5",
       "+test=resets +seed=8",
       "+test=apb_sweep",

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module revision_cells #(
-  parameter logic [7:0] VALUE = 8'h01
+  parameter logic [7:0] VALUE = 8'h02
 ) (
   output logic [7:0] revision
 );

@@ -214,6 +214,38 @@ patch = "tests/faults/crossing_bus_held_in_stall.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/refused_set_by_error.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refused_not_sticky.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refused_clear_by_commit_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refused_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refused_kept_in_apb_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refused_cleared_by_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refused_status_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/id_revision_old.patch"
+fails = "bench"
+
+[[fault]]
 name    = "hold_copy_moved"
 build   = "python3 tests/faults/move_hold_copy.py build/final/tnr.def"
 command = "make check-stall"
