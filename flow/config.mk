@@ -66,7 +66,7 @@ export DONT_USE_CELLS   = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
 export PLACE_SITE        = CoreSite
 export CORE_UTILIZATION  = 53
 export CORE_ASPECT_RATIO = 0.625
-export CORE_SITES        = 4391
+export CORE_SITES        = 4396
 export CORE_ROWS         = 349
 export CORE_MARGIN       = 19.2 7.56
 
