@@ -157,10 +157,11 @@ beat, and are 0 on the other beats.
 The output follows AXI4-Stream. ``out_tvalid`` stays high until the beat is
 taken, and ``out_tdata``, ``out_tlast`` and ``out_tuser`` stay stable meanwhile.
 ``out_tready`` may depend on ``out_tvalid`` and may stay low for any time.
-``out_tready`` is registered at the port, and a low ``out_tready`` stops the
-processing pipeline one cycle later. A two-entry skid holds the beats that
-are already on their way, so no beat is lost at any pattern of
-``out_tready``.
+``out_tready`` is registered at the port. A two-entry skid takes the beats,
+and a low ``out_tready`` stops the processing pipeline one cycle later only
+when both entries are full, so no beat is lost at any pattern of
+``out_tready``. A slave that raises ``out_tready`` only after ``out_tvalid``
+takes every beat without a stall.
 
 5 Crossing bus
 ==============
@@ -425,7 +426,7 @@ resource.
    back-pressure on the current input                                            the beat waits at the port, and nothing is lost
    back-pressure on a feed                                                       the beat waits at the port, and the scoring of
                                                                                  the block that needs the column waits
-   ``out_tready`` low                                                            the pipeline stops one cycle later, and no beat
+   ``out_tready`` low with both skid entries full                                the pipeline stops one cycle later, and no beat
                                                                                  is lost or repeated
    crossing bus during any stall or core reset                                   unaffected, and every write leaves exactly two
                                                                                  cycles after it entered

@@ -112,12 +112,13 @@ one 8x8 block per 32 cycles, or 284 Msample/s at 142 MHz. After the last
 block of a row the sequencer runs one slot with a fetch alone, and the first
 block of the next row waits until columns 0 to 3 of that row are written.
 Over a row of 1920 samples the rate must stay at 249 Msample/s or more, with
-both feeds and ``out_tready`` always ready.
+both feeds always ready and an output slave that is always ready or raises
+``out_tready`` only after ``out_tvalid``.
 
 Over a row the overhead is one fetch-only slot and the writing of columns 1
 to 3 of the next row (144 beats), whose words are freed by that fetch. The
-table gives the rates that follow at 142 MHz with the feeds and the output
-always ready. They are estimates, and the testbench's workload run measures
+table gives the rates that follow at 142 MHz with the feeds always ready and
+either kind of output slave, since neither sets the hold (section 7). They are estimates, and the testbench's workload run measures
 the real figure.
 
 .. table:: Sustained rate by row width
@@ -264,25 +265,32 @@ places back.
 
 Column k of a row is first read in slot 2k-6, and the column five places
 back is last read by the fetch in cycles 16 to 23 of slot 2k-8. A column is
-released when port B actually performs the read of its last fetch line.
-The sequencer count alone would be too early, because a hold can leave that
-read waiting in R0. This leaves 40 cycles for the last 32 lines of each column.
-The registered ``tready`` takes one of them, which gives the feed rule of the
-interface specification (39 cycles). A late column holds
-the scoring of the block that needs it. At a row start the first block waits
-until columns 0 to 3 of the new row are written.
+released when port B actually performs the read of its last fetch line, in
+cycle 24. A hold starts only in the cycle after a beat fills the skid,
+which is never cycle 24 (section 13.3), so that read never waits in R0.
+This leaves 40 cycles for the last 32 lines of each column. The registered
+``tready`` takes one of them, which gives the feed rule of the interface
+specification (39 cycles). A late column holds the scoring of the block
+that needs it.
+
+The fetch of a row's last block releases all four of its columns once the
+next current block shows a row start, or once both feeds have started a row
+in the column after the block's window. A feed's row-start marker comes only
+after the last column of a row, so at a row end the feeds fill the ring with
+the next row while the current input waits. At a row start the first block
+waits until columns 0 to 3 of the new row are written.
 
 7 Output stall
 ==============
 
 ``out_tready`` is registered at the port by the hold registers themselves.
-The hold is set when ``out_tready`` is low and the skid will hold a beat after
-the current cycle. It freezes every pipeline register, every SRAM read (port B
+The hold is set when ``out_tready`` is low and both skid entries will be full
+after the current cycle. It freezes every pipeline register, every SRAM read (port B
 enables low), the weight lookups, the sequencer and the output packer in the
 next cycle, so no enable is more than one register stage from the port. The
 current-store input, the window writers, the crossing bus and APB keep running.
-The skid term lets a slave that raises TREADY only after TVALID see the beat
-that it waits for. The SRAM output keeps its last read while no read is
+A beat pushed into the empty skid sets no hold, so a slave that raises
+TREADY only after TVALID takes every beat without a stall. The SRAM output keeps its last read while no read is
 issued, so the R1 registers freeze with the rest.
 
 The hold drives thousands of enables across the outline, most of them
@@ -296,8 +304,9 @@ blockages, and the placement is run again around the four copies. The
 placer alone put all four by the south edge, up to 700 um from their
 enables.
 
-The skid has two entries and receives a beat at most every four cycles, so it
-never overflows. The RTL asserts this.
+The hold stays set while both entries are full and the port is low, and no
+beat is pushed under it, so the skid never overflows. The RTL asserts this,
+and section 13.3 proves it.
 
 8 Resets
 ========
@@ -359,12 +368,9 @@ derives the core from the synthesized netlist of the run recorded as r04.
    margins to the die                 19.2 um east and west, 7.56 um north and south
    ================================== ==========================================
 
-The core was rebuilt from each new netlist by the same derivation up to
-release 1.2, which gave 4391 sites from release 1.1 on (2107.68 x 1319.22
-um, a die of 2146.08 x 1334.34 um). From release 1.3 the core is held at
-those 349 rows of 4391 sites, so that a change of the netlist keeps the
-outline and the pins. The logic's utilization is 52.90% in release 1.3, and
-53.30% with the spare cells of section 9.4.
+The core is held at these 349 rows of 4396 sites, a die of 2148.48 x
+1334.34 um, so that a change of the netlist keeps the outline and the pins.
+The utilization of each release's netlist is given in the release history.
 
 9.2 SRAM columns
 ----------------
@@ -680,12 +686,9 @@ check also holds on the netlists.
    ``workload``             three rows of 1920 samples, feeds and output always ready,
                             throughput figure and the activity for power
    ``stalls``               random output ready, a TVALID-first slave, a 200-cycle stall
-                            at a frame's last block after a commit, a stall from the
+                            at a frame's last block after a commit, and a stall from the
                             seventh beat of a frame's last block while a commit waits
-                            to load, with BUSY read through the stall, and holds that
-                            start while fetch line 7 waits in R0, with both feeds
-                            always valid, held until the writer could reach the
-                            read's word
+                            to load, with BUSY read through the stall
    ``backpressure``         gaps on every input, feeds paced at the feed rule
    ``rows``                 two rows of 1920 and two of 960, next row's block waiting
    ``clamp``                vectors at and beyond every window edge, both references,
@@ -733,14 +736,7 @@ name of its patch in ``tests/faults``.
    * - SRAM read and write on one word, one edge (never happens)
      - ``clamp``, ``stalls``
      - reads of the ring column that a waiting feed beat would overwrite
-     - ``read_outside_window``, ``feed_beat_into_full_ring``,
-       ``release_on_sequencer_count``
-   * - a hold with the last fetch line's read in R0 (section 6)
-     - ``stalls``
-     - 16 counts, one for each reference and case: odd blocks with the
-       winner in each group, and row ends with the winner in each window
-       column
-     - ``release_on_sequencer_count``
+     - ``read_outside_window``, ``feed_beat_into_full_ring``
    * - register write during a settings transfer
      - ``registers``
      - register writes while ``BUSY`` is high
@@ -887,7 +883,9 @@ Each was seen to fail on a bad input.
 results of the sign-off run.
 
 Two cases of the output stall cannot occur, so no testbench run can reach
-them, and each is proved instead. The proofs take the RTL modules as they
+them, and each is proved instead. The cover runs of the first proof reach a
+beat in the second entry at a low port and a push into the empty skid that
+sets no hold. The proofs take the RTL modules as they
 are, with every input at the boundary of the proved part left free except
 as listed in the table below.
 
@@ -896,21 +894,28 @@ as listed in the table below.
    ====================== ============================================== ================================ ===============================
    Case                   Property                                       Proved part and method           Faults that break it
    ====================== ============================================== ================================ ===============================
-   second skid entry      the skid never holds two beats, its second     blend, skid and hold register;   a beat completed on two pairs
-                          entry never loads, and a beat is pushed only   property-directed reachability,  of a line; the hold requested
-                          into an empty skid                             complete                         only on a push
+   skid overflow          no beat is pushed into a full skid that gives  blend, skid and hold register;   the hold requested only on the
+                          no beat, the count stays within two entries,   property-directed reachability,  push that fills the skid; a beat
+                          and the hold is set whenever both are full     complete                         counted as taken without
+                                                                                                          ``out_tvalid``
    stall at the load      the hold is never set while a frame's first    sequencer, current store, both   the first block of a row
-   point                  pair sits in B1 or B2                          window writers and readers,      started without its window
-                                                                         blend, skid, hold registers and  columns
-                                                                         settings side; k-induction with
+   point                  pair sits in B1 or B2, nor while the last      window writers and readers,      started without its window
+                          fetch line's read waits in R0                  blend, skid, hold registers and  columns; the hold requested
+                                                                         settings side; k-induction with  for any beat that waits
                                                                          42 proved invariants
    ====================== ============================================== ================================ ===============================
 
 Both proofs start from a reset, and the reset stays free afterwards. The
 load-point proof holds ``scan_en`` low, as mode ``func`` does, and takes the
-source rule of the interface specification (section 2) that a frame's
-first block is also the first block of a row. The data inputs of the cut
+source rules of the interface specification that a frame's first block is
+also the first block of a row (section 2) and that a feed's row-start marker
+comes only after the last column of a row (section 3), so a current block
+that follows both feeds' start of a row past the last block's window opens a
+row. The data inputs of the cut
 units (SRAM read data, winners, fetched pairs, shadow settings) are free.
+The fault that requests the hold for any waiting beat is found by a bounded
+run of the witness inputs with the output pattern left free, since a hold
+at the release needs a fetch, which comes only after four window columns.
 The first proof also covers the skid overflow assertion of the RTL, and the
 second shows that the frame starts only after an empty blend slot, which
 is why a stall meets a pending load only at the end of the frame before.
@@ -950,12 +955,9 @@ tied to a single meeting or are caught by another check.
                                                                                    SRAM collision
                                                                                    assertion
    hold only on a push            the skid asks for the hold only in the cycle     bench, at the
-                                  of a push                                        window-read
-                                                                                   check (a read
-                                                                                   during a hold)
-   early column release           a column is released on the sequencer count,     bench, at the
-                                  while the read of its last fetch line waits in   window-read
-                                  R0                                               check
+                                  of the push that fills it                        skid model and
+                                                                                   the overflow
+                                                                                   assertion
    hold copy moved                the forward hold copy placed on a long-term      ``check-stall``
                                   SRAM in the final DEF
    ============================== ================================================ ===============

@@ -22,6 +22,12 @@ module block_seq
   input  logic [COLUMN_BITS-1:0] fwd_columns,
   input  logic [COLUMN_BITS-1:0] ltr_columns,
 
+  // Latest row start of each feed
+  input  logic                   fwd_row_seen,
+  input  logic [COLUMN_BITS-1:0] fwd_row_column,
+  input  logic                   ltr_row_seen,
+  input  logic [COLUMN_BITS-1:0] ltr_row_column,
+
   // Window readers
   output logic                   context_load,
   output logic                   context_finish,
@@ -87,9 +93,14 @@ module block_seq
   logic                   fetch_quarter;
   logic                   tail_open_q;
   logic [COLUMN_BITS-1:0] tail_base_q;
+  logic                   tail_odd_q;
   logic                   next_known;
   logic                   next_row_start;
   logic                   row_closes;
+  logic [COLUMN_BITS-1:0] fetch_end;
+  logic [COLUMN_BITS-1:0] tail_end;
+  logic                   fetch_row_ends;
+  logic                   tail_row_ends;
   line_read_t             line_read;
   line_read_t [LINE_DELAY-1:0] line_delay_q;
 
@@ -198,9 +209,19 @@ module block_seq
 
   // At the last fetch line the columns that the next block of the row no
   // longer needs are released, or all four when that block opens a row.
+  // With no next block yet, both feeds having started a row just past the
+  // window of an odd block tells that the row has ended. An even block is
+  // never the last of a row.
+  assign fetch_end      = fetch_block_q.base + COLUMN_BITS'(WINDOW_COLUMNS);
+  assign tail_end       = tail_base_q + COLUMN_BITS'(WINDOW_COLUMNS);
+  assign fetch_row_ends = fetch_block_q.odd & fwd_row_seen & ltr_row_seen &
+                          (fwd_row_column == fetch_end) & (ltr_row_column == fetch_end);
+  assign tail_row_ends  = tail_odd_q & fwd_row_seen & ltr_row_seen &
+                          (fwd_row_column == tail_end) & (ltr_row_column == tail_end);
+
   assign next_known     = scoring_q | head_present;
   assign next_row_start = scoring_q ? score_block_q.row_start : head_row_start;
-  assign row_closes     = next_known & next_row_start;
+  assign row_closes     = next_known ? next_row_start : fetch_row_ends;
 
   always_comb begin
     command                = '0;
@@ -211,21 +232,22 @@ module block_seq
     if (cycle_q == RELEASE_CYCLE) begin
       if (fetching_q) begin
         command.release_valid  = 1'b1;
-        command.release_column = row_closes ? fetch_block_q.base + COLUMN_BITS'(WINDOW_COLUMNS)
+        command.release_column = row_closes ? fetch_end
                                             : fetch_block_q.base + COLUMN_BITS'(fetch_block_q.odd);
-      end else if (tail_open_q && head_present && head_row_start) begin
+      end else if (tail_open_q && ((head_present && head_row_start) || tail_row_ends)) begin
         command.release_valid  = 1'b1;
-        command.release_column = tail_base_q + COLUMN_BITS'(WINDOW_COLUMNS);
+        command.release_column = tail_end;
       end
     end
   end
 
-  // The last block of a row whose successor was still unknown at its
-  // fetch keeps its columns until the successor shows a row start.
+  // The last block of a row whose end was still unknown at its fetch keeps
+  // its columns until the successor or both feeds show a row start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_open_q <= 1'b0;
       tail_base_q <= '0;
+      tail_odd_q  <= 1'b0;
     end else if (!hold) begin
       if (go) begin
         tail_open_q <= 1'b0;
@@ -233,6 +255,7 @@ module block_seq
         if (fetching_q) begin
           tail_open_q <= ~row_closes;
           tail_base_q <= fetch_block_q.base;
+          tail_odd_q  <= fetch_block_q.odd;
         end else if (command.release_valid) begin
           tail_open_q <= 1'b0;
         end

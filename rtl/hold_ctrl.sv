@@ -6,7 +6,7 @@ module hold_ctrl (
   input  logic clk,
   input  logic rst_n,
   input  logic out_tready,
-  input  logic skid_will_hold,
+  input  logic skid_will_fill,
   output logic hold_fwd,
   output logic hold_ltr,
   output logic hold_lanes,
@@ -15,9 +15,9 @@ module hold_ctrl (
 
   logic hold_next;
 
-  // A hold taken from out_tready alone would deadlock a slave that waits
-  // for out_tvalid, so the skid must also have a beat to offer.
-  assign hold_next = ~out_tready & skid_will_hold;
+  // A hold taken from out_tready alone would stall a slave that waits for
+  // out_tvalid on every beat, so it is taken only when the skid fills.
+  assign hold_next = ~out_tready & skid_will_fill;
 
   // Four copies, one per region, each loaded from the port logic. The keep
   // attributes stop synthesis from merging them.

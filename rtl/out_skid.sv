@@ -24,7 +24,7 @@ module out_skid
   output logic                     out_tlast,
   output logic [1:0]               out_tuser,
 
-  output logic                     will_hold
+  output logic                     will_fill
 );
 
   localparam int PAIR_BITS = 2 * SAMPLE_BITS;
@@ -133,8 +133,10 @@ module out_skid
   assign out_tlast  = head_flags.last;
   assign out_tuser  = head_flags.user;
 
-  // The hold must be set if a beat will wait in the skid after this cycle
-  assign will_hold = out_tvalid | push;
+  // Both entries will be full after this cycle unless a beat leaves. The
+  // hold is needed only then, so a slave that waits for out_tvalid before
+  // it raises out_tready never stalls the pipeline.
+  assign will_fill = (count_q == 2'd2) | ((count_q == 2'd1) & push);
 
   // Overflow check
   always @(posedge clk) begin

@@ -87,7 +87,7 @@ module tnr
   logic hold_ltr;
   logic hold_lanes;
   logic hold_blend;
-  logic skid_will_hold;
+  logic skid_will_fill;
 
   // Resynchronization
   logic [2:0]               resync_holding;
@@ -127,6 +127,8 @@ module tnr
   logic [7:0]                  fwd_write_address;
   logic [127:0]                fwd_write_data;
   logic [COLUMN_BITS-1:0]      fwd_columns;
+  logic                        fwd_row_seen;
+  logic [COLUMN_BITS-1:0]      fwd_row_column;
   logic [COLUMN_BITS-1:0]      fwd_release_next;
   logic [SRAMS-1:0]            fwd_read_enable;
   logic [SRAMS-1:0][7:0]       fwd_read_address;
@@ -143,6 +145,8 @@ module tnr
   logic [7:0]                  ltr_write_address;
   logic [127:0]                ltr_write_data;
   logic [COLUMN_BITS-1:0]      ltr_columns;
+  logic                        ltr_row_seen;
+  logic [COLUMN_BITS-1:0]      ltr_row_column;
   logic [COLUMN_BITS-1:0]      ltr_release_next;
   logic [SRAMS-1:0]            ltr_read_enable;
   logic [SRAMS-1:0][7:0]       ltr_read_address;
@@ -256,7 +260,7 @@ module tnr
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .out_tready     (out_tready),
-    .skid_will_hold (skid_will_hold),
+    .skid_will_fill (skid_will_fill),
     .hold_fwd       (hold_fwd),
     .hold_ltr       (hold_ltr),
     .hold_lanes     (hold_lanes),
@@ -324,6 +328,10 @@ module tnr
     .take               (take),
     .fwd_columns        (fwd_columns),
     .ltr_columns        (ltr_columns),
+    .fwd_row_seen       (fwd_row_seen),
+    .fwd_row_column     (fwd_row_column),
+    .ltr_row_seen       (ltr_row_seen),
+    .ltr_row_column     (ltr_row_column),
     .context_load       (context_load),
     .context_finish     (context_finish),
     .fetch_context_load (fetch_context_load),
@@ -358,6 +366,8 @@ module tnr
     .accept              (resync_accept),
     .release_column_next (fwd_release_next),
     .column_count        (fwd_columns),
+    .row_seen            (fwd_row_seen),
+    .row_column          (fwd_row_column),
     .write_enable        (fwd_write_enable),
     .write_address       (fwd_write_address),
     .write_data          (fwd_write_data),
@@ -419,6 +429,8 @@ module tnr
     .accept              (resync_accept),
     .release_column_next (ltr_release_next),
     .column_count        (ltr_columns),
+    .row_seen            (ltr_row_seen),
+    .row_column          (ltr_row_column),
     .write_enable        (ltr_write_enable),
     .write_address       (ltr_write_address),
     .write_data          (ltr_write_data),
@@ -577,7 +589,7 @@ module tnr
     .out_tready     (out_tready),
     .out_tlast      (out_tlast),
     .out_tuser      (out_tuser),
-    .will_hold      (skid_will_hold)
+    .will_fill      (skid_will_fill)
   );
 
 endmodule

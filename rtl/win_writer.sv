@@ -25,6 +25,8 @@ module win_writer
   // Ring state
   input  logic [COLUMN_BITS-1:0]    release_column_next,
   output logic [COLUMN_BITS-1:0]    column_count,
+  output logic                      row_seen,
+  output logic [COLUMN_BITS-1:0]    row_column,
 
   // SRAM port A, shared by the four SRAMs of the reference
   output logic                      write_enable,
@@ -101,6 +103,37 @@ module win_writer
   end
 
   assign column_count = column_q;
+
+  // --------------------------------------------------------------------------
+  // Latest row start
+  // --------------------------------------------------------------------------
+
+  // A row-start marker comes only after the last column of the row before,
+  // so the sequencer can free a row's last window without waiting for the
+  // next current block. The column is dropped seven columns on, before the
+  // count can wrap onto it.
+  logic                   row_seen_q;
+  logic [COLUMN_BITS-1:0] row_column_q;
+  logic [COLUMN_BITS-1:0] row_distance;
+
+  assign row_distance = column_q - row_column_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_seen_q   <= 1'b0;
+      row_column_q <= '0;
+    end else if (beat) begin
+      if (feed_tuser[0] && (line_q == '0)) begin
+        row_seen_q   <= 1'b1;
+        row_column_q <= column_q;
+      end else if (last_line && (row_distance == COLUMN_BITS'(7))) begin
+        row_seen_q <= 1'b0;
+      end
+    end
+  end
+
+  assign row_seen   = row_seen_q;
+  assign row_column = row_column_q;
 
   // --------------------------------------------------------------------------
   // Ring room

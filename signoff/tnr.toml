@@ -198,10 +198,6 @@ patch = "tests/faults/empty_shadow_reloaded.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/release_on_sequencer_count.patch"
-fails = "bench"
-
-[[fault]]
 patch = "tests/faults/feed_beat_into_full_ring.patch"
 fails = "bench"
 

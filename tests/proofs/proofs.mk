@@ -10,13 +10,14 @@ PROOF_TIME_LIMIT ?= 600
 PROOF_OUT        = $(abspath $(PROOF_DIR))
 
 # Proof and task of each run, one after the other
-PROOF_RUNS = skid_spare:prove skid_spare:cover stall_load:prove stall_load:cover
+PROOF_RUNS = skid_overflow:prove skid_overflow:cover stall_load:prove stall_load:cover
 
-# Patch, proof and the assertion that the counterexample of the patched copy
-# must break
-PROOF_FAULTS = tests/proofs/faults/skid_double_push.patch:skid_spare:spare_idle \
-               tests/faults/skid_hold_on_push.patch:skid_spare:spare_idle \
-               tests/proofs/faults/row_start_early.patch:stall_load:stall_at_b2
+# Patch, proof, the assertion that the counterexample of the patched copy
+# must break, and the bounded task when it is not reach
+PROOF_FAULTS = tests/proofs/faults/skid_pop_without_valid.patch:skid_overflow:count_range \
+               tests/faults/skid_hold_on_push.patch:skid_overflow:no_overflow \
+               tests/proofs/faults/row_start_early.patch:stall_load:stall_at_b2 \
+               tests/proofs/faults/hold_on_any_beat.patch:stall_load:release_unheld:reach_witness
 
 # The cover of a frame that follows a whole row needs over 500 steps and
 # about five minutes, so it runs on its own
@@ -55,7 +56,8 @@ prove-faults:
 	mkdir -p $(PROOF_DIR)/faults
 	@status=0; \
 	for entry in $(PROOF_FAULTS); do \
-	  patch=$${entry%%:*}; rest=$${entry#*:}; proof=$${rest%%:*}; assertion=$${rest#*:}; \
+	  patch=$${entry%%:*}; rest=$${entry#*:}; proof=$${rest%%:*}; rest=$${rest#*:}; \
+	  assertion=$${rest%%:*}; task=reach; [ "$$rest" = "$$assertion" ] || task=$${rest#*:}; \
 	  name=$$(basename $$patch .patch); copy=$(PROOF_OUT)/faults/$$name; \
 	  rm -rf $$copy; \
 	  mkdir -p $$copy/tests; \
@@ -69,11 +71,11 @@ prove-faults:
 	       > $$copy/prove.log 2>&1; then \
 	    echo "prove-faults: $$proof passed with $$name"; status=1; continue; \
 	  fi; \
-	  if (cd $$copy/$(PROOF_SOURCE) && timeout $(PROOF_TIME_LIMIT) sby -f -d $$copy/reach $$proof.sby reach) \
+	  if (cd $$copy/$(PROOF_SOURCE) && timeout $(PROOF_TIME_LIMIT) sby -f -d $$copy/reach $$proof.sby $$task) \
 	       > $$copy/reach.log 2>&1; then \
 	    echo "prove-faults: $$proof failed with $$name, but the bounded run found no trace"; status=1; continue; \
 	  fi; \
-	  step=$$(sed -n "s/.*failed assertion $$proof\.$$assertion .* step \([0-9]*\)$$/\1/p" $$copy/reach.log | head -n 1); \
+	  step=$$(sed -n "s/.*failed assertion [^ ]*\.$$assertion .* step \([0-9]*\)$$/\1/p" $$copy/reach.log | head -n 1); \
 	  if [ -z "$$step" ]; then \
 	    echo "prove-faults: $$proof failed with $$name, but not on $$assertion"; \
 	    grep -h 'summary:' $$copy/reach.log | tail -n 6; status=1; continue; \

@@ -68,7 +68,7 @@ module stall_load
   logic hold_ltr;
   logic hold_lanes;
   logic hold_blend;
-  logic skid_will_hold;
+  logic skid_will_fill;
 
   // Resynchronization
   logic [2:0]               resync_holding;
@@ -110,6 +110,8 @@ module stall_load
   logic [7:0]                  fwd_write_address;
   logic [127:0]                fwd_write_data;
   logic [COLUMN_BITS-1:0]      fwd_columns;
+  logic                        fwd_row_seen;
+  logic [COLUMN_BITS-1:0]      fwd_row_column;
   logic [COLUMN_BITS-1:0]      fwd_release_next;
   logic [SRAMS-1:0]            fwd_read_enable;
   logic [SRAMS-1:0][7:0]       fwd_read_address;
@@ -122,6 +124,8 @@ module stall_load
   logic [7:0]                  ltr_write_address;
   logic [127:0]                ltr_write_data;
   logic [COLUMN_BITS-1:0]      ltr_columns;
+  logic                        ltr_row_seen;
+  logic [COLUMN_BITS-1:0]      ltr_row_column;
   logic [COLUMN_BITS-1:0]      ltr_release_next;
   logic [SRAMS-1:0]            ltr_read_enable;
   logic [SRAMS-1:0][7:0]       ltr_read_address;
@@ -166,7 +170,7 @@ module stall_load
     .clk            (clk),
     .rst_n          (rst_n),
     .out_tready     (out_tready),
-    .skid_will_hold (skid_will_hold),
+    .skid_will_fill (skid_will_fill),
     .hold_fwd       (hold_fwd),
     .hold_ltr       (hold_ltr),
     .hold_lanes     (hold_lanes),
@@ -230,6 +234,10 @@ module stall_load
     .take               (take),
     .fwd_columns        (fwd_columns),
     .ltr_columns        (ltr_columns),
+    .fwd_row_seen       (fwd_row_seen),
+    .fwd_row_column     (fwd_row_column),
+    .ltr_row_seen       (ltr_row_seen),
+    .ltr_row_column     (ltr_row_column),
     .context_load       (context_load),
     .context_finish     (context_finish),
     .fetch_context_load (fetch_context_load),
@@ -264,6 +272,8 @@ module stall_load
     .accept              (resync_accept),
     .release_column_next (fwd_release_next),
     .column_count        (fwd_columns),
+    .row_seen            (fwd_row_seen),
+    .row_column          (fwd_row_column),
     .write_enable        (fwd_write_enable),
     .write_address       (fwd_write_address),
     .write_data          (fwd_write_data),
@@ -312,6 +322,8 @@ module stall_load
     .accept              (resync_accept),
     .release_column_next (ltr_release_next),
     .column_count        (ltr_columns),
+    .row_seen            (ltr_row_seen),
+    .row_column          (ltr_row_column),
     .write_enable        (ltr_write_enable),
     .write_address       (ltr_write_address),
     .write_data          (ltr_write_data),
@@ -385,7 +397,7 @@ module stall_load
     .out_tready     (out_tready),
     .out_tlast      (out_tlast),
     .out_tuser      (out_tuser),
-    .will_hold      (skid_will_hold)
+    .will_fill      (skid_will_fill)
   );
 
   // --------------------------------------------------------------------------
@@ -412,6 +424,33 @@ module stall_load
   always_comb begin
     if (cur_tvalid && cur_tuser[33]) begin
       assume (cur_tuser[32]);
+    end
+  end
+
+  // A feed's row-start marker comes only after the last column of the row,
+  // so once both feeds have started a row just past the window of the last
+  // block, and that block is odd, the next current block opens a row
+  logic feeds_row_end;
+  logic row_closed_q;
+  logic row_closed;
+
+  assign feeds_row_end = u_block_seq.score_block_q.odd && fwd_row_seen && ltr_row_seen &&
+                         (fwd_row_column == u_block_seq.next_row_base_q) &&
+                         (ltr_row_column == u_block_seq.next_row_base_q);
+  assign row_closed    = row_closed_q || feeds_row_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || u_block_seq.go) begin
+      row_closed_q <= 1'b0;
+    end else if (feeds_row_end) begin
+      row_closed_q <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (started && rst_n && row_closed && ((u_block_seq.next_row_base_q - u_block_seq.score_block_q.base) == 5'd4) &&
+        head_present) begin
+      assume (head_row_start);
     end
   end
 
@@ -609,15 +648,18 @@ module stall_load
       pending_target : assert (!release_pending ||
                                (scoring ? (fetching && (release_target == next_base - 5'd4))
                                 : fetching ? (tail_open ? ((release_target == score_base + 5'(score_odd)) &&
-                                                           (tail_base == score_base))
-                                                        : ((release_target == next_base) && head_present &&
-                                                           head_row_start))
-                                : (!tail_open && (release_target == next_base) && head_present && head_row_start &&
+                                                           (tail_base == score_base) && (u_block_seq.tail_odd_q == score_odd))
+                                                        : ((release_target == next_base) &&
+                                                           (head_present ? head_row_start : row_closed)))
+                                : (!tail_open && (release_target == next_base) &&
+                                   (head_present ? head_row_start : row_closed) &&
                                    (released == score_base + 5'(score_odd)))));
       tail_scoring : assert (!(tail_open && scoring) || (fetching && ((cycle >= 5'd24) || (cycle == 5'd0))));
       settled_release : assert (!(block_seen && !scoring && !release_pending && !(fetching && (cycle < 5'd24))) ||
-                                (tail_open ? ((released == score_base + 5'(score_odd)) && (tail_base == score_base))
-                                           : ((released == next_base) && head_present && head_row_start)));
+                                (tail_open ? ((released == score_base + 5'(score_odd)) && (tail_base == score_base) &&
+                                              (u_block_seq.tail_odd_q == score_odd))
+                                           : ((released == next_base) &&
+                                              (head_present ? head_row_start : row_closed))));
 
       // Current store
       store_counts : assert ((waiting <= used) && (used <= 3'd4));
@@ -652,23 +694,21 @@ module stall_load
       end
 
       // Skid
-      skid_single : assert (beats <= 2'd1);
-      skid_hold : assert (!hold_blend || (beats != 2'd0));
-      skid_recent : assert ((beats == 2'd0) ||
-                            ((cycle[1:0] == 2'd3) && (u_blend.tag[6].valid || (cycle == 5'd27))) ||
-                            ((cycle[1:0] == 2'd0) && hold_blend && (u_blend.tag[6].valid || (cycle == 5'd28))));
+      skid_range : assert (beats != 2'd3);
+      skid_hold : assert (hold_blend == (beats == 2'd2));
+      skid_full : assert ((beats != 2'd2) || ((cycle[1:0] == 2'd3) && (u_blend.tag[6].valid || (cycle == 5'd27))));
 
       // Row start after a gap
       row_start_gap : assert (!(scoring && score_row && (cycle != 5'd0)) || !fetching);
       row_fetch_idle : assert (!(fetching && fetch_row && (cycle <= 5'd20)) || !running);
       first_pair_0 : assert (!(running && (pair == 5'd0) && u_blend.row_start_q) ||
-                             (tags_idle && (beats == 2'd0) && !hold_blend));
+                             (tags_idle && !hold_blend));
       first_pair_1 : assert (!(u_blend.tag[1].valid && (u_blend.tag[1].pair == 5'd0) && u_blend.tag[1].row_start) ||
                              (!u_blend.tag[2].valid && !u_blend.tag[3].valid && !u_blend.tag[4].valid &&
-                              !u_blend.tag[5].valid && !u_blend.tag[6].valid && (beats == 2'd0) && !hold_blend));
+                              !u_blend.tag[5].valid && !u_blend.tag[6].valid && !hold_blend));
       first_pair_2 : assert (!(u_blend.tag[2].valid && (u_blend.tag[2].pair == 5'd0) && u_blend.tag[2].row_start) ||
                              (!u_blend.tag[3].valid && !u_blend.tag[4].valid && !u_blend.tag[5].valid &&
-                              !u_blend.tag[6].valid && (beats == 2'd0) && !hold_blend));
+                              !u_blend.tag[6].valid && !hold_blend));
     end
   end
 
@@ -680,6 +720,7 @@ module stall_load
     if (started) begin
       stall_at_b1 : assert (!(hold_blend && u_blend.frame_first[1]));
       stall_at_b2 : assert (!(hold_blend && u_blend.frame_first[2]));
+      release_unheld : assert (!(hold_blend && release_pending));
     end
   end
 

@@ -6,6 +6,7 @@ module stall_load_witness
   import tnr_pkg::*;
 (
   input  logic                     clk,
+  input  logic                     ready_choice,
 
   // Data, left free
   input  logic [63:0]              cur_tdata,
@@ -65,8 +66,13 @@ module stall_load_witness
 
   assign rst_n = (step >= 10'd2);
 
-  // Three cycles low in every sixteen
-  assign out_tready = (step[3:0] < 4'd13);
+  // Seven cycles low in every sixteen, which spans two pushes and fills the
+  // skid. A fault run removes the assumption to choose its own pattern.
+  assign out_tready = ready_choice;
+
+  always_comb begin
+    paced_ready : assume (ready_choice == (step[3:0] < 4'd9));
+  end
 
   // Four-phase requests, which also answer the reload after the reset
   assign settings_req = rst_n & ~u_proof.settings_ack;

@@ -1,8 +1,8 @@
 // ----------------------------------------------------------------------------
-// skid_spare.sv  Proof that the second skid entry stays empty
+// skid_overflow.sv  Proof that the output skid never overflows
 // ----------------------------------------------------------------------------
 
-module skid_spare
+module skid_overflow
   import tnr_pkg::*;
 (
   input  logic                     clk,
@@ -29,7 +29,7 @@ module skid_spare
   logic                     hold_ltr;
   logic                     hold_lanes;
   logic                     hold_blend;
-  logic                     skid_will_hold;
+  logic                     skid_will_fill;
   logic [SLOT_BITS-1:0]     read_slot;
   logic [4:0]               read_pair;
   logic                     block_done;
@@ -53,7 +53,7 @@ module skid_spare
     .clk            (clk),
     .rst_n          (rst_n),
     .out_tready     (out_tready),
-    .skid_will_hold (skid_will_hold),
+    .skid_will_fill (skid_will_fill),
     .hold_fwd       (hold_fwd),
     .hold_ltr       (hold_ltr),
     .hold_lanes     (hold_lanes),
@@ -100,7 +100,7 @@ module skid_spare
     .out_tready     (out_tready),
     .out_tlast      (out_tlast),
     .out_tuser      (out_tuser),
-    .will_hold      (skid_will_hold)
+    .will_fill      (skid_will_fill)
   );
 
   // --------------------------------------------------------------------------
@@ -125,17 +125,19 @@ module skid_spare
 
   always_comb begin
     if (started) begin
-      spare_empty : assert (u_out_skid.count_q != 2'd2);
-      spare_idle  : assert (!u_out_skid.spare_load);
-      push_empty  : assert (!(u_out_skid.push && out_tvalid));
+      no_overflow : assert (!(u_out_skid.push && !(out_tvalid && out_tready) && (u_out_skid.count_q == 2'd2)));
+      count_range : assert (u_out_skid.count_q != 2'd3);
+      full_held   : assert ((u_out_skid.count_q != 2'd2) || hold_blend);
     end
   end
 
-  // A beat arrives at a stalled port, waits under the hold and is taken
+  // The second entry fills at a stalled port, and a beat is taken under the
+  // hold; a beat pushed while the port is low stalls nothing
   always_comb begin
     if (started) begin
-      beat_stalled : cover (u_out_skid.push && !out_tready);
-      beat_taken   : cover (hold_blend && out_tvalid && out_tready);
+      spare_filled  : cover (u_out_skid.spare_load && !out_tready);
+      beat_taken    : cover (hold_blend && out_tvalid && out_tready);
+      push_no_stall : cover (u_out_skid.push && !out_tready && (u_out_skid.count_q == 2'd0));
     end
   end
 
