@@ -7,7 +7,7 @@
 SPARES_DB       ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
 SPARES_NETLIST  ?= $(FINAL_DIR)/$(DESIGN_NAME).v
 SPARES_DIR      ?= build/spares
-SPARES_REVISION ?= 0x01
+SPARES_REVISION ?= 0x02
 SPARES_THREADS  ?= 4
 
 # Spares taken by a change in metal, empty for none
@@ -46,7 +46,7 @@ SPARES_FAULT_CASES  = no_database no_netlist netlist_unread no_groups no_tree re
                       tap_no_clock tap_no_reset revision_wanted revision_next used_ring
 
 # A value other than the layout's, and the group whose cells used_ring wires
-SPARES_REVISION_NEXT ?= 0x02
+SPARES_REVISION_NEXT ?= 0x03
 SPARES_RING_GROUP    ?= 27
 
 # Readers of one revision bit's tie-low net moved to its tie-high net, or
