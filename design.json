@@ -72,7 +72,9 @@
       "+test=resets +seed=8",
       "+test=apb_sweep",
       "+test=mixed +seed=6",
-      "+test=mixed +seed=7"
+      "+test=mixed +seed=7",
+      "+test=ready_follows_valid",
+      "+test=row_end_release"
     ]
   },
   "spec": "doc/specification.rst",

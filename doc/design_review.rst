@@ -57,10 +57,9 @@ block or lose data. Minor ones are wrong figures or rules.
      - serious
      - A column is released by the port B read actually performed on its last
        fetch line.
-     - ``stalls`` (holds that start while fetch line 7 waits in R0, in both
-       references, for odd blocks and row ends, held until the writer could
-       reach the read's word), with the window-read check of the testbench;
-       the planted fault ``release_on_sequencer_count`` fails ``stalls``
+     - ``make prove``: the hold never starts while that read waits in R0
+       (section 13.3 of the specification), and the proof fails when the
+       hold is requested for any waiting beat
    * - 4
      - After a core reset alone no request came from APB, so the core ran on
        the defaults.
@@ -506,3 +505,46 @@ numbering above.
      - CI builds the base once, in its layout part, and runs the change and
        its checks on it.
      - ``make ci-eco``
+
+8 Release 1.4 review
+====================
+
+The findings below were found on release 1.3.1 and are fixed in release
+1.4.
+
+.. list-table:: Release 1.4 review
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 45
+     - A slave that waits for ``out_tvalid`` before it raises
+       ``out_tready`` froze the pipeline for one cycle on every beat, which
+       gave 40 cycles per block. The skid requested the hold for any beat
+       that would wait, so its second entry was never used.
+     - serious
+     - The hold is requested only when both skid entries will be full after
+       the cycle.
+     - ``ready_follows_valid`` (fails above 32 cycles per block); the
+       overflow proof of section 13.3
+   * - 46
+     - At a row end with no next current block, the last block's fetch
+       freed one column, and the feeds stopped after 112 beats of the next
+       row until its first block came. That block then waited about 96
+       cycles longer for its columns.
+     - minor
+     - Each writer keeps the column of its latest row-start marker. Once
+       both feeds have started a row in the column after an odd block's
+       window, the block's fetch frees all four columns.
+     - ``row_end_release`` (each feed takes 256 beats of the new row); the
+       load-point proof with the feed row rule
+   * - 47
+     - The core was derived again from the release 1.2 netlist and held at
+       4391 sites, 2.4 um narrower than the outline frozen at RTL freeze.
+     - serious
+     - The core is held at 349 rows of 4396 sites.
+     - ``die_area_um2`` and ``core_area_um2`` goals of sign-off

@@ -472,59 +472,12 @@ cap, and the distance reached is reported by ``make spares``.
 9.5 Revision field
 ------------------
 
-The revision byte of the ``ID`` register (0x01) is driven by eight pairs of
+The revision byte of the ``ID`` register (0x02) is driven by eight pairs of
 a tie-high and a tie-low cell (``u_apb_regs.u_revision``), and each bit is
 read from one cell of its pair. Both cells of every pair and their nets are
 dont_touch in synthesis and in every stage, and each pair is placed FIXED
 beside the gate of the APB read multiplexer that reads it, so that a later
 release changes the revision by moving that one connection in metal.
-
-9.6 Release 1.3.1 change in metal
----------------------------------
-
-Release 1.3.1 adds the sticky refused-commit flag (``STATUS[4]``) and its
-clear bit (``CTRL[1]``) and sets the revision to 0x02, in metal alone on
-release 1.3's layout. Release 1.3's RTL, bench, flow and sign-off
-configuration are kept, so that ``make`` still builds release 1.3. The RTL
-and bench changes are patches in ``eco/`` that ``make eco-src`` applies to
-a copy, and the patched RTL is synthesised only as the reference of the
-change's equivalence check.
-
-The change is a stage on release 1.3's final layout (``make eco-layout``).
-It first checks that layout against the committed fingerprint of release
-1.3 (instances with master and place, and a hash of every layer's shapes
-with fill) and refuses any other base. The base must therefore be built at
-the pinned thread count of 8. The stage then finds the nets that the change
-reads by their function or register name and maps the change onto the
-cells of spare group 27, the group nearest the APB registers that read it:
-
-.. table:: Gate patch of release 1.3.1
-
-   ====================== ============== ===================================================
-   Net                    Spare cell     Function
-   ====================== ============== ===================================================
-   ``eco_refused_n``      NAND2          not (``access_commit`` and ``BUSY``)
-   ``eco_clear_write_n``  NAND2          not (``access_write`` and ``apb_pwdata[1]``)
-   ``eco_clear_low``      NOR2           ``access_write``, ``apb_pwdata[1]``, index bits
-                                         1:0 = 01
-   ``eco_clear``          MUX2           ``eco_clear_low`` with index bits 3:2 = 00
-   ``eco_refused_flag_n`` inverter       inverted flag
-   ``eco_refused_next``   OAI21          refused, or flag and not clear
-   ``eco_refused_flag``   scan flop      the flag, on an ungated ``apb_clk`` leaf
-   ``eco_read_data_4_n``  AOI21          not (STATUS selected and flag, or old bit 4)
-   read data 4 wiring     NOR2           old bit 4, or read of STATUS with the flag
-   ====================== ============== ===================================================
-
-The old driver of read data bit 4 leaves the wiring to the port buffer,
-which the NOR2 now drives, so the port net keeps its wiring. The two
-revision bits move to the other cell of their pairs. Each new connection is
-a branch routed on Metal1 to Metal3 in a scratch layout of its own window,
-with every other wire held as a blockage, and spliced into its net where it
-first meets the net's wiring. No signal net of the design is routed again.
-The dead ends that led to a freed pin are removed, and the tie nets of
-group 27, which ran over the freed pins, are routed again inside the group.
-Fill is redone on Metal1 to Metal3. The stage writes the list of used
-spares, which the scan check, the chain trace and the spare report read.
 
 10 Power grid
 =============
@@ -669,7 +622,10 @@ checks no block. The runs are listed below.
 Every window read is also checked where it is performed. The SRAM model of
 the testbench has the kit macro's ports and behaviour and reports each
 performed access to a package of the testbench. The testbench follows the
-slot cycle and the hold from the ports, classifies each read by block,
+slot cycle and the hold from the ports and from its own count of the output
+skid, which the blend fills from cycle 30 of a block's fetch slot once
+every four running cycles, and ``out_tvalid`` must match that count in every
+cycle. It classifies each read by block,
 scoring offset or fetch line, and compares the 32 bits of each enabled SRAM
 with the samples that the reference model holds at that word (line l of ring
 column c at word 48c + l modulo 256, group g in SRAM g mod 4). A read outside
@@ -687,10 +643,16 @@ check also holds on the netlists.
                             throughput figure and the activity for power
    ``stalls``               random output ready, a TVALID-first slave, a 200-cycle stall
                             at a frame's last block after a commit, and a stall from the
-                            seventh beat of a frame's last block while a commit waits
+                            sixth beat of a frame's last block while a commit waits
                             to load, with BUSY read through the stall
    ``backpressure``         gaps on every input, feeds paced at the feed rule
    ``rows``                 two rows of 1920 and two of 960, next row's block waiting
+   ``ready_follows_valid``  a row of 1920 with ``out_tready`` equal to ``out_tvalid``, which
+                            fails above 32 cycles per block or a row time longer than with
+                            the output always ready
+   ``row_end_release``      rows of 128 with the current input paused at a row start and
+                            both feeds valid, each of which must take 256 beats of the new
+                            row before its ``tready`` falls
    ``clamp``                vectors at and beyond every window edge, both references,
                             even and odd blocks
    ``ties``                 content that makes candidates tie
