@@ -64,17 +64,15 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=backpressure +seed=2",
-      "+test=rows",
-      "+test=clamp +seed=3",
+      "+test=rows,ready_follows_valid",
+      "+test=row_end_release,clamp +seed=3",
       "+test=ties +seed=4",
       "+test=registers,refused",
       "+test=resets +seed=5",
       "+test=resets +seed=8",
       "+test=apb_sweep",
       "+test=mixed +seed=6",
-      "+test=mixed +seed=7",
-      "+test=ready_follows_valid",
-      "+test=row_end_release"
+      "+test=mixed +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

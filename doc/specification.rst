@@ -617,7 +617,9 @@ The self-checking testbench checks every output block, data and sideband,
 against the reference model, and checks the output protocol, the crossing-bus
 latency, the readies during and after each reset and every control output
 for unknown values in every cycle. Each run has a watchdog and fails if it
-checks no block. The runs are listed below.
+checks no block. The runs are listed below. Sign-off's bench runs
+``ready_follows_valid`` after ``rows`` and ``row_end_release`` before
+``clamp`` in one simulation each, and ``refused`` after ``registers``.
 
 Every window read is also checked where it is performed. The SRAM model of
 the testbench has the kit macro's ports and behaviour and reports each
