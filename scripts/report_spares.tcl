@@ -234,7 +234,7 @@ switch $fault {
     odb::dbInst_destroy $low
   }
   revision_value {
-    connect_readers [output_net [revision_cell 1 low]] [output_net [revision_cell 1 high]]
+    connect_readers [output_net [revision_cell 0 low]] [output_net [revision_cell 0 high]]
   }
   revision_touch {
     touch [list [revision_cell 5 high]] 0
@@ -270,8 +270,7 @@ switch $fault {
     [spare_cell ${prefix}20_mux] setPlacementStatus PLACED
   }
   revision_next {
-    connect_readers [output_net [revision_cell 0 high]] [output_net [revision_cell 0 low]]
-    connect_readers [output_net [revision_cell 1 low]] [output_net [revision_cell 1 high]]
+    connect_readers [output_net [revision_cell 0 low]] [output_net [revision_cell 0 high]]
   }
   used_ring {
     # A flop and two inverters of one group wired as a ring, the flop

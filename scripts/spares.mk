@@ -88,12 +88,12 @@ spares-faults: scripts/report_spares.tcl
 	      database=$(SPARES_TREELESS_DB); reasons='no core_clk clock tree leaf in' ;; \
 	    revision_fold) \
 	      planted=$$fault; edits=3:high; drop=1; \
-	      reasons='netlist revision bit 3 lacks its u_low cell|database revision bit 3 lacks its u_low cell|netlist revision value 0x09|database revision value 0x09' ;; \
+	      reasons='netlist revision bit 3 lacks its u_low cell|database revision bit 3 lacks its u_low cell|netlist revision value 0x0a|database revision value 0x0a' ;; \
 	    revision_value) \
-	      planted=$$fault; edits=1:high; \
+	      planted=$$fault; edits=0:high; \
 	      reasons='netlist revision value 0x03|database revision value 0x03' ;; \
 	    revision_mismatch) \
-	      edits=1:high; reasons='revision bit 1 reads u_high in the netlist, u_low in the database' ;; \
+	      edits=0:high; reasons='revision bit 0 reads u_high in the netlist, u_low in the database' ;; \
 	    revision_touch) \
 	      planted=$$fault; reasons='database revision cell .*g_bit.5.\.u_high .*dont_touch 0' ;; \
 	    revision_unread) \
@@ -129,8 +129,8 @@ spares-faults: scripts/report_spares.tcl
 	      held=$$(printf '0x%02x' $(SPARES_REVISION)); wanted=$$(printf '0x%02x' $(SPARES_REVISION_NEXT)); \
 	      reasons="netlist revision value $$held, wanted $$wanted|database revision value $$held, wanted $$wanted" ;; \
 	    revision_next) \
-	      planted=$$fault; edits='0:low 1:high'; revision=0x02; expect=pass; \
-	      reasons='Value 0x02 in the netlist and 0x02 in the database, wanted 0x02' ;; \
+	      planted=$$fault; edits='0:high'; revision=0x03; expect=pass; \
+	      reasons='Value 0x03 in the netlist and 0x03 in the database, wanted 0x03' ;; \
 	    used_ring) \
 	      planted=$$fault; used=$$folder/used.txt; expect=pass; \
 	      ring=$(SPARE_PREFIX)$(SPARES_RING_GROUP); \
