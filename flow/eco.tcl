@@ -87,17 +87,7 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 
-global_route -start_incremental
-
-repair_design
-
-# Clock transitions on the extracted wires, ahead of the hold repair
-source flow/clock_slew.tcl
-repair_clock_slew $::env(CLOCK_MAX_SLEW) $::env(CLOCK_SLEW_PASSES)
-
-# Drive: a cell that takes longer than the limit on one of the worst setup
-# paths gets the next larger drive of its kind, or a buffer on its output
-# where it has none, a few rounds over
+# Next larger drive of a cell's family, or none
 proc next_drive {cell} {
   if {![regexp {^(.*)_([0-9]+)$} $cell -> family drive]} {
     return ""
@@ -115,6 +105,87 @@ proc next_drive {cell} {
   return ${family}_[lindex [lsort -integer $sizes] 0]
 }
 
+global_route -start_incremental
+
+# The flow's timing takes the nets of tie cells as logic constants and
+# checks no transition on them, while sign-off times their wires. Every
+# buffer and inverter that a tie cell drives, directly or through others,
+# is sized by the extracted capacitance of its output net instead, at most
+# 0.15 pF per unit of drive (an inv_1 reaches 1.4 ns at about 0.22 pF at the
+# slow corner).
+set tie_load_per_drive 0.15
+
+proc size_tie_trees {} {
+  set found [dict create]
+  set frontier {}
+  foreach inst [$::block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend frontier $inst
+    }
+  }
+  while {[llength $frontier] > 0} {
+    set inst [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set cell [$load getInst]
+        if {[$load isInputSignal] && ![$cell isDoNotTouch] && ![dict exists $found [$cell getName]] &&
+            [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$cell getMaster] getName]]} {
+          dict set found [$cell getName] 1
+          lappend frontier $cell
+        }
+      }
+    }
+  }
+  set resized 0
+  foreach name [dict keys $found] {
+    set inst [$::block findInst $name]
+    regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} [[$inst getMaster] getName] -> family drive
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output [[$iterm getNet] getName]
+      }
+    }
+    if {$output eq ""} {
+      continue
+    }
+    tee -quiet -variable text [list report_net -corner slow -digits 3 $output]
+    if {![regexp {Total capacitance: *[0-9.]+-([0-9.]+)} $text -> load] &&
+        ![regexp {Total capacitance: *([0-9.]+)} $text -> load]} {
+      error "no capacitance for tie tree net $output: $text"
+    }
+    set needed $drive
+    foreach size {1 2 4 8} {
+      if {$size >= $drive} {
+        set needed $size
+        if {$load <= $size * $::tie_load_per_drive} {
+          break
+        }
+      }
+    }
+    if {$needed > $drive} {
+      replace_cell [get_cells $name] ${family}_$needed
+      puts [format "tie trees: %s %s_%d to _%d for %.3f pF" $name $family $drive $needed $load]
+      incr resized
+    }
+  }
+  puts [format "tie trees: %d buffers and inverters, %d resized" [dict size $found] $resized]
+}
+size_tie_trees
+
+repair_design
+
+# Clock transitions on the extracted wires, ahead of the hold repair
+source flow/clock_slew.tcl
+repair_clock_slew $::env(CLOCK_MAX_SLEW) $::env(CLOCK_SLEW_PASSES)
+
+# Drive: a cell that takes longer than the limit on one of the worst setup
+# paths gets the next larger drive of its kind, or a buffer on its output
+# where it has none, a few rounds over
 proc slow_stages {} {
   tee -quiet -variable text [list report_checks -path_delay max -corner slow \
     -group_path_count $::env(DRIVE_PATHS) -endpoint_path_count 1 -format full -fields {input_pin} -digits 3]
