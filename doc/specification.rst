@@ -654,7 +654,8 @@ check also holds on the netlists.
                             the output always ready
    ``row_end_release``      rows of 128 with the current input paused at a row start and
                             both feeds valid, each of which must take 256 beats of the new
-                            row before its ``tready`` falls
+                            row before its ``tready`` falls, then the same with each feed
+                            in turn held at the row start while the other runs ahead
    ``clamp``                vectors at and beyond every window edge, both references,
                             even and odd blocks
    ``ties``                 content that makes candidates tie
