@@ -7,11 +7,11 @@ Onyxgrain-TNR integration notes
 ===============================
 
 The block is delivered as one hard macro, named ``tnr``, with an outline of
-2146.08 x 1334.34 um (LEF). It holds its own clock trees, reset
-synchronizers, scan chains, supply grid and metal fill, and leaves
-TopMetal2 to the chip. The figures below are read from the views that
-``make views`` built from the final layout, unless a section names another
-source.
+2148.48 x 1334.34 um (LEF), the outline frozen at RTL freeze. It holds its
+own clock trees, reset synchronizers, scan chains, supply grid and metal
+fill, and leaves TopMetal2 to the chip. The figures below are read from the
+views that ``make views`` built from the final layout of release 1.4,
+unless a section names another source.
 
 1 Hand-off views
 ================
@@ -65,7 +65,7 @@ the same 5% to the models.
 
 The model writer leaves out every exception that ends on registers. Its
 reset arcs are therefore plain setup and hold checks against the clock edge
-at the registers, and they read up to 3.9 ns more slack than the block has.
+at the registers, and they read up to 3.75 ns more slack than the block has.
 ``make views`` sets these arcs from flat timing of the routed design, at
 each corner in its own session, from the same database and SPEF as the
 model. For every reset pin and every clock that the pin reaches, the setup
@@ -76,7 +76,8 @@ that the model is never optimistic. The hold arcs of both pins are dropped,
 because removal is waived in the constraints. ``core_rst_n`` has arcs
 against both clocks, because it also resets the settings shadow, whose
 synchronizer runs on ``apb_clk``. The table gives the moves and the setup
-slacks that the model check (below) reads at the reset pins.
+slacks, flat and through the model, that the model check (below) reads at
+the reset pins.
 
 .. table:: Reset setup arcs
 
@@ -85,9 +86,9 @@ slacks that the model check (below) reads at the reset pins.
                                move     slack, flat and   move     slack, flat and
                                (ns)     model (ns)        (ns)     model (ns)
    ============== ============ ======== ================= ======== =================
-   ``core_rst_n`` ``core_clk`` +3.869   1.658 and 1.658   +1.575   3.176 and 3.175
-   ``core_rst_n`` ``apb_clk``  +3.328   1.449 and 1.449   +1.358   3.090 and 3.090
-   ``apb_rst_n``  ``apb_clk``  +2.726   8.839 and 8.838   +1.102   10.121 and 10.120
+   ``core_rst_n`` ``core_clk`` +3.746   1.894 and 1.893   +1.542   3.255 and 3.254
+   ``core_rst_n`` ``apb_clk``  +3.130   1.660 and 1.660   +1.312   3.163 and 3.163
+   ``apb_rst_n``  ``apb_clk``  +2.511   8.827 and 8.826   +1.040   10.119 and 10.118
    ============== ============ ======== ================= ======== =================
 
 The moved arcs hold the reference arrival of the port budgets as well,
@@ -103,8 +104,8 @@ and through the flat routed netlist with its SPEF, one corner per session,
 and compares their worst setup and hold slacks with a tolerance of 20 ps.
 Each reset pin is compared on its own for every clock that it reaches. In
 the wrapper the removal waiver is lifted at the reset pins, so that a hold
-arc in the model would show as a check on one side only. The results on the
-current views are given below.
+arc in the model would show as a check on one side only. The results are
+given below.
 
 .. table:: Model check
 
@@ -112,8 +113,8 @@ current views are given below.
    Corner  Groups    Largest setup      Largest hold
            compared  difference (ps)    difference (ps)
    ======= ========= ================== ==================
-   slow    18        4                  3
-   fast    18        3                  2
+   slow    18        5                  3
+   fast    18        8                  2
    ======= ========= ================== ==================
 
 2 Pins
@@ -129,25 +130,25 @@ from the west edge and y from the south edge (LEF).
    ============================= ===== ====== ======= =============================
    Group                         Edge  Layer  Pins    Extent (um)
    ============================= ===== ====== ======= =============================
-   ``fwd_``                      N     Metal2 136     x 722.30 to 1073.86
+   ``fwd_``                      N     Metal2 136     x 722.30 to 1062.34
    ``ltr_``                      N     Metal2 136     x 1074.62 to 1426.18
-   ``cur_``                      W     Metal3 105     y 69.20 to 423.04
+   ``cur_``                      W     Metal3 105     y 70.88 to 423.04
    ``xb_in_``                    W     Metal3 145     y 813.02 to 934.18
-   ``out_``                      E     Metal3 69      y 238.88 to 410.44
+   ``out_``                      E     Metal3 69      y 239.72 to 408.76
    ``xb_out_``                   E     Metal3 145     y 813.02 to 934.18
-   ``apb_``, functional          S     Metal2 70      x 1416.38 to 1676.74
+   ``apb_``, functional          S     Metal2 70      x 1414.46 to 1713.22
    ``apb_paddr[1:0]``            S     Metal2 2       x 2.30 to 3.46
    ``apb_pwdata[14,15,22,23]``   S     Metal2 4       x 4.22 to 7.30
    ``apb_pwdata[30,31]``         S     Metal2 2       x 2127.74 to 2128.90
-   ``apb_prdata[15,23,31]``      S     Metal2 3       x 1068.86 to 1070.98
-   ``core_clk``                  S     Metal2 1       x 1099.58 to 1099.78
-   ``apb_clk``                   S     Metal2 1       x 1561.34 to 1561.54
-   ``core_rst_n``                S     Metal2 1       x 1354.94 to 1355.14
-   ``apb_rst_n``                 S     Metal2 1       x 1358.78 to 1358.98
-   ``test_mode``                 S     Metal2 1       x 1356.86 to 1357.06
-   ``scan_en``                   S     Metal2 1       x 1027.58 to 1027.78
+   ``apb_prdata[15,23,31]``      S     Metal2 3       x 1067.90 to 1070.02
+   ``core_clk``                  S     Metal2 1       x 1094.78 to 1094.98
+   ``apb_clk``                   S     Metal2 1       x 1413.50 to 1413.70
+   ``core_rst_n``                S     Metal2 1       x 1400.06 to 1400.26
+   ``apb_rst_n``                 S     Metal2 1       x 1408.70 to 1408.90
+   ``test_mode``                 S     Metal2 1       x 1171.58 to 1171.78
+   ``scan_en``                   S     Metal2 1       x 1037.18 to 1037.38
    ``scan_in``                   S     Metal2 9       x 2129.66 to 2146.18
-   ``scan_out``                  S     Metal2 9       x 1071.74 to 1079.62
+   ``scan_out``                  S     Metal2 9       x 1070.78 to 1078.66
    ============================= ===== ====== ======= =============================
 
 The edges hold 272 pins on the north, 250 on the west, 214 on the east and
@@ -158,6 +159,11 @@ nothing, because addresses are word aligned and bits 6 and 7 of the upper
 three bytes belong to no register field. The tied APB outputs
 (``apb_prdata[15,23,31]``) are held low, because bit 7 of those bytes is 0 in
 every register. These pins are placed away from the functional APB pins.
+
+Releases 1.2 to 1.3.1 were 2.4 um narrower (2146.08 um), and apart from the
+crossing bus most pins now lie elsewhere along their edge than in release
+1.3.1, so a chip floorplan made for an earlier release must take the outline
+and every pin from this LEF.
 
 3 Supply
 ========
@@ -187,9 +193,8 @@ of the same net. The IR run is fed at those crossings alone, which are 630
 points on VDD and 595 on VSS.
 
 The static drop measured in each release run is given in the release
-history. The
-chip's own drop down to the TopMetal1 pins adds to it, so the chip's budget
-must leave room for both.
+history. The chip's own drop down to the TopMetal1 pins adds to it, so the
+chip's budget must leave room for both.
 
 4 Clocks
 ========
@@ -200,8 +205,8 @@ drives its own tree inside the block. The table gives the periods, the
 insertion delay from the clock pin to its earliest and latest sink (the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the Liberty
 models, at an input transition of 0.0966 ns) and the reference arrival at
-the registers from which the port budgets are counted (flat timing in the
-model check, with the 5% derates, early and late).
+the registers from which the port budgets are counted (flat timing of the
+routed design, with the 5% derates, early and late).
 
 .. table:: Clocks
 
@@ -209,36 +214,29 @@ model check, with the 5% derates, early and late).
    Clock        func    shift   Insertion, slow   Insertion, fast   Reference, slow   Reference, fast
                 (ns)    (ns)    (ns)              (ns)              (ns)              (ns)
    ============ ======= ======= ================= ================= ================= =================
-   ``core_clk`` 7.042   20      0.830 to 2.009    0.414 to 0.871    1.712 to 1.997    0.716 to 0.837
-   ``apb_clk``  20      20      1.185 to 1.410    0.498 to 0.607    1.215 to 1.407    0.499 to 0.582
+   ``core_clk`` 7.042   20      0.823 to 2.136    0.399 to 0.937    1.756 to 2.017    0.721 to 0.854
+   ``apb_clk``  20      20      1.202 to 1.417    0.513 to 0.607    1.203 to 1.397    0.495 to 0.581
    ============ ======= ======= ================= ================= ================= =================
 
 The chip's tree is balanced to the reference arrival, so that the port
-budgets of section 6 hold as written. The insertion delay rises with the
-input transition at the clock pin, by 0.2 to 0.3 ns at the slow corner for
-a transition of 1.263 ns. The 16 SRAM clock pins hang on branches of the
-``core_clk`` tree that leave it ahead of the register tree's root delay, so
-they are its earliest sinks. Each SRAM's clock leads the earliest register
-of its inputs by 0.339 to 0.388 ns at the fast corner (0.920 to 0.968 ns at
-the slow one), with sign-off's parasitics (``make report-clock``, r26).
-The constraints hold clock nets to a transition of 0.21 ns and data nets to
-1.4 ns at the slow corner.
+budgets of section 6 hold as written. Against release 1.3.1 the
+``core_clk`` reference arrival is later by up to 0.044 ns and the
+``apb_clk`` reference arrival earlier by up to 0.017 ns (slow corner), and
+both move by at most 0.017 ns at the fast corner. The insertion delay
+rises with the input transition at the clock pin, by 0.28 ns at the slow
+corner for a transition of 1.263 ns.
 
-Release 1.3 sizes up the tree's drivers where a clock transition would
-exceed 0.21 ns at the slow corner. The reference arrival moved by at most
-0.062 ns from release 1.2's at both corners, and stays within 0.1 ns of
-release 1.1's.
+The 16 SRAM clock pins hang on branches of the ``core_clk`` tree that leave
+it ahead of the register tree's root delay, so they are its earliest sinks.
+Each SRAM's clock leads the earliest register of its inputs by 0.340 to
+0.351 ns at the fast corner (0.877 to 0.889 ns at the slow one), with
+sign-off's parasitics (``make report-clock``, run r33). The constraints set
+a maximum transition of 0.21 ns on clock nets and 1.4 ns on data nets at
+the slow corner.
 
-Release 1.2 builds both trees with the project's own script (specification,
-section 11). The ``core_clk`` reference arrival moved by at most 0.052 ns
-from release 1.1's at both corners (1.721 to 2.052 ns slow and 0.729 to
-0.875 ns fast, measured the same way). ``apb_clk`` now reaches each of its registers
-through nine cells of the same structure, and its reference arrival moved
-from 0.456 to 0.541 ns to 1.277 to 1.451 ns at the slow corner and from
-0.198 to 0.240 ns to 0.510 to 0.597 ns at the fast one. A chip tree
-balanced to an earlier release must be balanced again for ``apb_clk``.
-The models and SPEF views are written with sign-off's own extraction: one
-extraction with the technology LEF's via resistances, its capacitance
+Both trees are built by the project's own script (specification, section
+11). The models and SPEF views are written with sign-off's own extraction:
+one extraction with the technology LEF's via resistances, its capacitance
 scaled by 1.12 at the slow corner and 0.88 at the fast one.
 
 5 Resets
@@ -320,20 +318,31 @@ rules:
 - ``cur_tuser[37:32]`` and the feeds' ``tuser`` are driven on the first beat only
   and are 0 on the other beats.
 - Each feed delivers 48 beats in every 64 cycles on average, and the last 32
-  beats of each column within 39 cycles after ``tready`` rises for them. A
-  slower feed only lowers throughput.
+  beats of each column within 39 cycles after ``tready`` rises for them, as
+  counted in the interface specification, section 3. A slower feed only
+  lowers throughput.
 
-The output may be back-pressured freely, and its slave may wait for
-``out_tvalid`` before it raises ``out_tready``.
+At a row end the feeds may run ahead into the next row while the current
+input waits, and the next row's first block waits until columns 0 to 3 of
+that row are written.
+
+The output may be back-pressured freely. Its slave may wait for
+``out_tvalid`` before it raises ``out_tready``, and it then takes every beat
+without a stall.
 
 8 Programming
 =============
 
 Settings are written to the programmable registers and then committed. A
-driver writes ``NOISE_K`` and the eight weight registers, writes 1 to
-``CTRL.COMMIT``, and repeats the commit after reading ``BUSY`` low if the
-commit completed with ``apb_pslverr``. The new settings take effect with the
-next frame. No register write disturbs the video.
+driver writes ``NOISE_K`` and the eight weight registers and then writes
+0x3 to ``CTRL``, which commits and clears ``STATUS.COMMIT_REFUSED``. A
+commit while ``BUSY`` is high is refused. It completes with ``apb_pslverr``
+high and sets ``COMMIT_REFUSED``, so a driver that never sees
+``apb_pslverr`` reads ``STATUS`` after the write. After a refused commit the
+driver waits for ``BUSY`` to read low and writes ``CTRL`` again. The new
+settings take effect with the next frame. No register write disturbs the
+video. The register map is that of revision 0x02 (``ID`` reads 0x544E5202),
+given in the interface specification, section 6.1.
 
 9 Crossing bus
 ==============
@@ -350,17 +359,17 @@ exit get the 3.5 ns of section 6.
 =======
 
 Every functional flop is a scan flop, and each chain runs on one clock. The
-chain lengths below are from the flow's scan chain report, 7,712 flops in
-all.
+chain lengths below are from the floorplan check of the final DEF
+(``make check-routed``), 7,726 flops in all.
 
 .. table:: Scan chains
 
    ========== ============ =======
    Chains     Clock        Flops
    ========== ============ =======
-   0          ``core_clk`` 910
-   1 to 7     ``core_clk`` 911 each
-   8          ``apb_clk``  425
+   0, 2, 4, 6 ``core_clk`` 912 each
+   1, 3, 5, 7 ``core_clk`` 913 each
+   8          ``apb_clk``  426
    ========== ============ =======
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` selects shift
@@ -369,9 +378,6 @@ and also opens every clock gate. Shift runs at 20 ns on both clocks with
 ``test_mode`` makes each reset synchronizer pass its pin straight through and
 keeps both ports of every SRAM idle. In functional use ``scan_en`` and
 ``test_mode`` must be tied low.
-
-In release 1.3.1, chain 8 holds 426 flops, since the refused-commit flag is
-stitched into it (section 16).
 
 The 68 spare flops of section 14 are on no chain. Their ``CLK``, ``SCE``,
 ``SCD`` and ``D`` pins are tied low and their ``RESET_B`` high, so they hold
@@ -390,23 +396,24 @@ The block's GDS holds metal fill on Metal1 to TopMetal1, laid with the
 layout's fill rules after the ECO stage. The fill is kept off the SRAMs on
 Metal1 to Metal4 and stays inside the core, out of the die margin. Decap
 cells fill the rows and bring Activ to the kit's minimum. TopMetal2 is
-empty, so the chip must fill it to its global minimum of 25%. The table gives the kit's global density limits and the
-block's density as measured on the release 1.3 layout by the kit's density
-deck in sign-off's DRC check (run r26).
+empty, so the chip must fill it to its global minimum of 25%. The table
+gives the kit's global density limits and the block's density, as measured
+on the release 1.4 layout by the kit's density deck in sign-off's DRC check
+(run r33).
 
 .. table:: Density per layer
 
    ============ =========== =========== ==========
    Layer        Minimum (%) Maximum (%) Block (%)
    ============ =========== =========== ==========
-   Activ        35          55          38.58
+   Activ        35          55          38.59
    GatPoly      15          none        24.24
    Metal1       35          60          40.90
-   Metal2       35          60          37.17
-   Metal3       35          60          36.10
-   Metal4       35          60          42.21
-   Metal5       35          60          46.14
-   TopMetal1    25          70          37.77
+   Metal2       35          60          37.14
+   Metal3       35          60          35.94
+   Metal4       35          60          42.12
+   Metal5       35          60          45.84
+   TopMetal1    25          70          37.73
    TopMetal2    25          70          0.00
    ============ =========== =========== ==========
 
@@ -424,15 +431,15 @@ ports shares them equally among those ports.
    Pins                           Keyword              Area (um2)
    ============================== ==================== ========================
    inputs, 574                    ``ANTENNAGATEAREA``  0.1092 to 1.664
-   outputs, 256                   ``ANTENNADIFFAREA``  0.6772 to 0.7086
+   outputs, 256                   ``ANTENNADIFFAREA``  0.7086 each
    unused inputs, 8               ``ANTENNAGATEAREA``  0
    ``apb_prdata[15,23,31]``       ``ANTENNADIFFAREA``  0.0997 each
    ============================== ==================== ========================
 
 The largest gate areas are on ``core_clk`` (1.664 um2) and ``scan_en``
 (1.4508 um2). The three tied outputs share one ``sg13g2_tielo``, whose
-0.2992 um2 of diffusion is split among them, and the gate of the one
-inverter on that net gives each of them 0.0806 um2 of gate area too. Every
+0.2992 um2 of diffusion is split among them, and the gates of the two
+buffers on that net give each of them 0.1205 um2 of gate area too. Every
 connected pin also carries the partial metal and cut areas of its wires
 inside the block, and every pin that reaches a gate carries the maximum
 area ratios of those wires as well.
@@ -468,9 +475,13 @@ The spares take 10,919 um2, 1.34% of the standard-cell area, and are named
 ``spare_NN_ROLE``. ``make spares`` lists each group with its cells and place
 and the nearest ``core_clk`` leaf with a free load slot.
 
-The revision byte of ``ID`` (0x01, read as 0x544E5201) comes from eight
-tie pairs, ``u_apb_regs.u_revision.g_bit[i].u_high`` and ``u_low``, each
-placed beside the gate that reads it.
+All 34 groups are unused in this release, since the refused-commit flag
+of revision 0x02 is an ordinary register of the RTL.
+
+The revision byte of ``ID`` (0x02, read as 0x544E5202) comes from eight tie
+pairs, ``u_apb_regs.u_revision.g_bit[i].u_high`` and ``u_low``, each
+placed beside the gate that reads it. Bit 1 is read from its tie-high cell
+and the other bits from their tie-low cells.
 
 A metal-only change follows these steps.
 
@@ -500,20 +511,20 @@ LEF, with the widths and cut counts of the final DEF, and the currents
 scaled to the fast corner. The cut limits are read as milliamperes per cut.
 The scale is the measured ratio of the block's supply current at the fast
 corner (1.32 V) to that at the typical corner (1.2 V) in the workload,
-1.132. The table gives the worst ratio of current to limit per layer, from
-the record run r26.
+1.131. The table gives the worst ratio of current to limit per layer, from
+the release run r33.
 
 .. table:: Supply grid, worst ratio to the DC limit at the fast corner
 
    ==================== =========
    Layer                Ratio
    ==================== =========
-   Metal1 (cell pins)   0.269
-   Via1 to Via3         0.021
+   Metal1 (cell pins)   0.261
+   Via1 to Via3         0.022
    Metal4 (SRAM pins)   0.015
    Via4                 0.033
-   Metal5               0.011
-   TopVia1              0.015
+   Metal5               0.012
+   TopVia1              0.016
    TopMetal1            0.004
    ==================== =========
 
@@ -521,48 +532,6 @@ The SRAM connections, judged with the rest, reach 0.033 (Via4 onto the
 Metal4 pins). As a stand-in for signal wires, the average current in one
 direction of every clock net and of the 200 nets of highest toggle rate
 times capacitance is held to the DC limit of its narrowest wire and of one
-cut of its smallest via. The worst clock net reaches 0.102 and the worst
-active net 0.043. RMS and peak current limits are not checked, because the
+cut of its smallest via. The worst clock net reaches 0.125 and the worst
+active net 0.044. RMS and peak current limits are not checked, because the
 kit's views give none.
-
-
-16 Release 1.3.1 change in metal
-================================
-
-Release 1.3.1 is release 1.3 with one functional change made in metal
-alone: the sticky ``STATUS.COMMIT_REFUSED`` flag, its clear bit
-``CTRL.CLEAR_REFUSED`` and revision 0x02 (interface specification, section
-6.1). Every cell of release 1.3, filler and decap included, keeps its
-master and place, and the ports, pins, outline and clock tree are those of
-release 1.3. The flag is the spare flop ``spare_27_flop0``. It and nine
-gates of spare group 27 implement the change, and the revision pairs of
-bits 0 and 1 are read from their other cells.
-
-The masks of the two releases differ on the layers below. Fill on Metal1 to
-Metal3 is redone, and Metal1 fill came out unchanged.
-
-.. table:: Masks of release 1.3.1 against release 1.3
-
-   ======================================== =========
-   Layer                                    Change
-   ======================================== =========
-   Metal1, Via1, Metal2, Via2, Metal3       changed
-   Via3, Metal4, Via4, Metal5               as 1.3
-   TopVia1, TopMetal1, TopVia2, TopMetal2   as 1.3
-   Base layers (Activ to Cont)              as 1.3
-   ======================================== =========
-
-The flag sits on chain 8 (``apb_clk``) between ``u_apb_regs.access_error``
-and ``u_apb_regs.access_valid``, both clocked by the same leaf, so chain 8
-holds 426 flops. It is clocked from the ungated leaf
-``clock_apb_leaf22394`` and reset from the APB reset leaf
-``apb_reset_tree_1_1017199``, and its ``SCE`` pin hangs on a ``scan_en``
-buffer with a free load. ``make eco-layout`` builds the change on release
-1.3's rebuilt layout, and its views are in ``eco/views``.
-
-The ``core_clk`` reference arrival is that of release 1.3 to the
-picosecond. The ``apb_clk`` reference arrival moves from 1.215 to 1.407 ns
-to 1.220 to 1.404 ns at the slow corner and from 0.499 to 0.582 ns to 0.499
-to 0.583 ns at the fast one (model check of the views), so a chip tree
-balanced to release 1.3 needs no change. The constraint views name another
-``apb_clk`` reference register, the one now nearest the mean arrival.

@@ -198,7 +198,7 @@ fourth edge.
 ----------------
 
 The registers below are mapped. Reset values apply after an APB reset. The
-map is that of revision 0x02 (release 1.3.1). Revision 0x01 (release 1.3 and
+map is that of revision 0x02 (release 1.3.1 on). Revision 0x01 (release 1.3 and
 earlier) reads ``ID`` as 0x544E5201 and has neither ``CTRL.CLEAR_REFUSED`` nor
 ``STATUS.COMMIT_REFUSED``: there the write bit is ignored and the status bit
 reads as 0.

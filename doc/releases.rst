@@ -26,9 +26,38 @@ gives the sign-off run that made its figures.
                            r26)
    1.3.1   0886a6a  r31    release 1.3 with the refused-commit flag and
                            revision 0x02 in metal alone (recorded in r28)
+   1.4     728a574  r33    output hold only with a full skid, row-end release
+                           by the feeds, the refused-commit flag in the RTL,
+                           new layout at the frozen outline (recorded in r32)
    ======= ======== ====== =====================================================
 
-1 Release 1.3.1
+1 Release 1.4
+=============
+
+Release 1.4 is a new layout from synthesis on, at the outline frozen at RTL
+freeze (349 rows of 4396 sites, a die of 2148.48 x 1334.34 um). Releases 1.2
+to 1.3.1 had been built five sites narrower, because the core was derived
+again from the release 1.2 netlist and then held there. The RTL is release
+1.3.1's function, with the refused-commit flag and revision 0x02 now in the
+RTL and bench themselves, and with two repairs: the output hold is
+requested only when both skid entries will be full, so a slave that waits
+for ``out_tvalid`` no longer stalls every beat, and at a row end the last
+block's window is freed once both feeds have started the next row. The ECO
+stage now sizes the buffers and inverters of tie-cell trees by their
+extracted load. The review table gives the faults as findings 45 to 47, and
+the records are ``runs/r32_record.rst`` and ``runs/r33_release.rst``.
+
+Run r32 (``make signoff SIGNOFF_ARGS=--record``) wrote the record on the
+layout before the tie-tree sizing and failed the electrical check on one
+tie-tree net. Run r33 built 34738fa from a clean checkout with ``make
+signoff SIGNOFF_ARGS=--release``: 31 checks passed, the rebuilt views equal
+the committed ones, the 31 planted faults were caught, the record matched
+16 of 16 items, and DRC failed on TM2.c alone, so the release verdict is
+SIGNOFF FAIL with that one open item. Release 1.4 is commit 728a574, which
+adds two phases to the ``row_end_release`` run, and its function checks
+passed as r34. The targets table and the open items are in the README.
+
+2 Release 1.3.1
 ===============
 
 Release 1.3.1 is release 1.3 with one functional change in metal alone:
@@ -49,12 +78,106 @@ passed, ``[frozen]`` and the zero-cell goals among them, the 31 planted
 faults were caught, the record matched 16 of 16 items, and DRC failed on
 TM2.c alone, so the release verdict is SIGNOFF FAIL with that one open
 item, as for release 1.3. Run r30 repeated release 1.3's release run on a
-later commit with the same verdict and figures. The targets table and the
-open items are in the README, and the records are ``runs/r28_change.rst``,
-``runs/r29_release.rst``, ``runs/r30_release13.rst`` and
-``runs/r31_release.rst``.
+later commit with the same verdict and figures. The records are
+``runs/r28_change.rst``, ``runs/r29_release.rst``,
+``runs/r30_release13.rst`` and ``runs/r31_release.rst``. The change's
+scripts, patches and configuration stay in ``eco/`` and run at commit
+0886a6a (``make signoff-eco``).
 
-2 Release 1.3
+Release 1.3.1 is release 1.3 with one functional change made in metal
+alone: the sticky ``STATUS.COMMIT_REFUSED`` flag, its clear bit
+``CTRL.CLEAR_REFUSED``, and revision 0x02 (``ID`` 0x544E5202), as the
+interface specification, section 6.1, gives them. Every cell of release 1.3,
+filler and decap included, keeps its master and place, and Via3 and every
+layer above it are unchanged. Release 1.3's RTL, bench, flow and sign-off
+configuration are kept, so ``make signoff`` still builds and signs off
+release 1.3. ``make signoff-eco`` builds release 1.3's layout, checks it
+against the committed fingerprint, applies the change
+(``make eco-layout``), builds its views and runs the change's sign-off
+(``eco/tnr.toml``, with the same limits, a ``[frozen]`` table and goals of
+zero cells added, removed, resized and moved) and the checks of the changed
+layout. The RTL and bench changes are the patches ``eco/rtl.patch`` and
+``eco/bench.patch``, applied to a copy in ``build/eco/src``. Release 1.3.1
+is commit 0886a6a, with the layout of 6e303f8. It was first named as
+5f3a9d9; 0886a6a adds the count's reading of the list of used spares, and
+documents. The record run r28 wrote the figures of name ``tnr-eco`` into
+``runs/signoff.csv``. The release run r31 (``make signoff-eco
+SIGNOFF_ARGS=--release`` on a clean clone of 0886a6a) passed 32 checks,
+``[frozen]`` and ``goals`` among them, caught the 31 planted faults and
+matched the record in 16 of 16 items. DRC failed on TM2.c alone, so the
+release verdict is SIGNOFF FAIL with that one open item, as for release
+1.3. Release 1.3's own release run was repeated as r30 on a234361, with
+release 1.3's verdict and figures.
+
+.. table:: Targets of release 1.3.1
+
+   =============================== ================= ================= ================= ====
+   Target                          Release 1.3       Aim               Release 1.3.1     Met
+                                   (r26, r27)                          (r31)
+   =============================== ================= ================= ================= ====
+   function                        flag absent,      section 6.1 in    patched bench 16  yes
+                                   ``ID`` 0x544E5201 bench, model and  of 16 on RTL and
+                                                     netlist           gatesim 24 of 24
+   base                            not fingerprinted two clean builds  three builds      yes
+                                                     agree             byte-identical,
+                                                                       165 of 165 items
+   ``[frozen]`` against the base   none              passes; cells     passes; 0, 0, 0,  yes
+                                                     added, removed,   0 (32 nets with
+                                                     resized, moved 0  new wiring)
+   layers changed                  none              Metal1 to Metal3, Metal1 to Metal3, yes
+                                                     Via1, Via2        Via1, Via2
+   ``equiv`` (patched RTL),        pass              pass              pass              yes
+   ``rtl``
+   sign-off of the change          none              TM2.c the only    32 passed, faults yes
+                                                     open item         31 of 31, record
+                                                                       16 of 16; TM2.c
+                                                                       the only failure
+   worst setup slack, both modes   +0.692 ns         at least +0.3 ns  +0.692 ns         yes
+   hold slack                      +0.092 ns         not negative, no  +0.074 ns, no     yes
+                                                     cell added        cell added
+   largest data transition, slow   1.377 ns          at most 1.4 ns    1.377 ns (reset   yes
+                                                                       pin)
+   chosen clock and reset leaf,    0.122 / 0.106 ns  at most 0.21 /    0.171 / 0.176 ns  yes
+   slow                                              1.4 ns
+   supply EM; clock and active     0.269; 0.102 /    at most 1.0       0.269; 0.102 /    yes
+   net EM                          0.043                               0.043
+   scan                            9 chains, 68      flag on the       chain 8 of 426    yes
+                                   spare flops on    ``apb_clk``       flops, shift
+                                   none              chain, shift      passes
+                                                     passing
+   coverage; mutants               98.653% /         at least release  98.669% /         yes
+                                   97.49%; 30 of     1.3's; all killed 97.531%; 30 of
+                                   30, 20 of 20                        30, 20 of 20
+   ``core_clk`` tree, spread, port r27 count         within 1% or 5 ps ``core_clk``      yes
+   skew, power outside the SRAMs,                                      figures equal,
+   stall path                                                          power +0.004 mW,
+                                                                       stall path equal
+   =============================== ================= ================= ================= ====
+
+The count of nets with new wiring is the frozen check's on layout 5 of r28,
+which differs from the released one by one notch patch. Setup and hold
+slack are r31's, equal to r28's record. ``make em``, ``make count``,
+``make spares`` and ``make report-stall`` ran in r31's ``make signoff-eco``
+on its own results, and its DEF and GDS equal those of the working tree's
+layout of 6e303f8 to the byte. Coverage and mutants are sign-off's checks
+on the patched copy in r28's work, and r31's coverage and mutants checks
+passed. The chosen leaves are r28's tap list before the change and
+``make eco-taps`` after it, which also gives the flag's shift hold at the
+fast corner, +0.205 ns into its scan input and +0.212 ns out of its
+output. The worst hold path moved to an ``apb_paddr`` input of the
+register block, whose flops share the clock leaf that took the flag. Of
+``make count``'s figures only those of ``apb_clk`` moved, by at most 14 ps
+(the sequencer group's mean insertion). No diode or delay cell of the
+group was needed.
+
+.. image:: images/tnr_change.png
+   :width: 480
+
+The picture (``make eco-picture``) shows spare group 27 in yellow, the old
+wiring of the nets that the change tapped in blue and the new branches in
+red, up to the register block's flops on the right.
+
+3 Release 1.3
 =============
 
 Release 1.3 is a base-layer release. It keeps the function, the ports, the
@@ -70,10 +193,68 @@ SIGNOFF_ARGS=--release``: 31 checks passed, the rebuilt views equal the
 committed ones, the record matched 16 of 16 items, the planted faults were
 caught 24 of 24, and the DRC check failed on TM2.c alone, so the release
 verdict is SIGNOFF FAIL with that one open item. The targets table and the
-open items are in the README, and the records are ``runs/r25_spares.rst``,
+open items follow, and the records are ``runs/r25_spares.rst``,
 ``runs/r26_record.rst`` and ``runs/r27_release.rst``.
 
-3 Release 1.2
+Release 1.3 is a base-layer release on the function, ports, outline, pins,
+SRAM placement and clock structure of release 1.2. It adds 34 groups of
+spare cells and a revision field that metal can change, so that the next
+release can make a functional change in metal alone, an electromigration
+check, and transition limits of 1.4 ns on data nets and 0.21 ns on clock
+nets. Release 1.3 is commit 9d44811, with the layout of 5754df8. Run r27,
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of that commit,
+passed 31 checks, caught the 24 planted faults and matched the record of
+r26 in 16 of 16 items. The DRC check failed on TM2.c alone, so the release
+verdict is SIGNOFF FAIL with that one open item, as for every release
+before. Every figure below comes from r26's sign-off run and from
+``make count``, ``make spares``, ``make em`` and ``make report-stall`` on
+it, and r27's sign-off run and the same reports in its clone gave the same
+figures. The release 1.2 column is run r24.
+
+.. table:: Targets of release 1.3
+
+   =============================== ================= ================= ================= ====
+   Target                          Release 1.2       Aim               Release 1.3       Met
+                                   (r24)                               (r26, r27)
+   =============================== ================= ================= ================= ====
+   spare area, share of standard   none              1 to 1.5%         1.34% (34         yes
+   cells                                                               groups)
+   largest distance from a         none              at most 200 um    260.9 um          no
+   register or logic cell to a                                         (registers),
+   spare group                                                         365.9 um (logic)
+   revision field                  constant in the   eight tie pairs,  eight pairs,      yes
+                                   RTL               0x01              0x01
+   supply EM, worst ratio to the   not checked       at most 1.0       0.269 (Metal1)    yes
+   DC limit, fast corner
+   clock and active net EM, worst  not checked       at most 1.0       0.102 / 0.043     yes
+   ratio (stand-in)
+   largest data transition, slow   2.091 ns (stall   at most 1.4 ns    1.377 ns (reset   yes
+                                   path)                               pin; stall path
+                                                                       1.041 ns)
+   worst setup slack, both modes   +0.541 ns         at least +0.3 ns  +0.692 ns         yes
+   hold cells (on SRAM inputs)     504 (81)          at most 530 (90)  590 (41)          no
+   power outside the SRAMs         58.16 mW          at most 58.8 mW   57.31 mW          yes
+   clock tree power                8.18 mW           at most 8.4 mW    7.75 mW           yes
+   ``core_clk`` levels below the   9                 at most 10        9                 yes
+   root delay
+   insertion spread, slow          0.275 ns          at most 0.29 ns   0.255 ns          yes
+   port-register skew, slow        0.147 ns          at most 0.15 ns   0.151 ns          no
+   reference arrival, slow         1.717/1.986 ns    within 0.1 ns of  1.666/1.912 ns    yes
+                                                     1.1 (1.627/1.939)
+   reference arrival, fast         0.716/0.835 ns    within 0.1 ns of  0.696/0.813 ns    yes
+                                                     1.1 (0.687/0.845)
+   sign-off                        TM2.c open        the same          TM2.c open        yes
+   =============================== ================= ================= ================= ====
+
+The distances are to the nearest group's centre, x plus y, over the cells
+outside the two crossing-bus fences, where no group may stand (368.8 um
+with the fences). The power outside the SRAMs includes the spares'
+leakage. Hold slack is +0.092 ns, the static IR drop 0.121%, coverage
+98.653% of lines and 97.49% of branches, and the block sustains 276.8
+Msample/s against 249. The release history, with the figures of every
+release, is in ``doc/releases.rst``.
+
+4 Release 1.2
 =============
 
 Release 1.2 is commit bbed9f9. It designs the ``core_clk`` and ``apb_clk``
@@ -88,8 +269,8 @@ bbed9f9 with ``make signoff SIGNOFF_ARGS=--release``: 31 checks passed,
 the rebuilt views equal the committed ones, the record matched 16 of 16
 figures, the planted faults were caught 24 of 24, and the DRC check failed
 on TM2.c alone, so the release verdict is SIGNOFF FAIL with that one open
-item. The targets table and the open items are in the README, and the
-records are ``runs/r22_record.rst``, ``runs/r23_tree_power.rst`` and
+item. The targets table and the open items are in the README of that
+commit, and the records are ``runs/r22_record.rst``, ``runs/r23_tree_power.rst`` and
 ``runs/r24_release.rst``.
 
 .. table:: Targets and results of release 1.2
@@ -122,7 +303,7 @@ cells between and below them, and the TopMetal1 supply straps:
 .. image:: images/tnr_routed.png
    :width: 600
 
-4 Release 1.1.1
+5 Release 1.1.1
 ===============
 
 Release 1.1.1 is commit cf21298. It keeps the RTL, the outline and the
@@ -184,7 +365,7 @@ The testbench changed as follows.
   kept through an APB reset from the reset pin, and states the set that a
   reload delivers after an APB reset during it.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is commit 198446d. It keeps the RTL, the outline, the pins, the
@@ -226,7 +407,7 @@ commits. The repository holds no release tags.
    planted faults caught              all              5 of 5                       r17
    ================================== ================ ============================ ======
 
-4.1 Targets of release 1.1
+6.1 Targets of release 1.1
 --------------------------
 
 The plan of release 1.1 set the targets below against release 1.0.1. Each
@@ -261,7 +442,7 @@ The missed targets of release 1.1, with their best figures and limits, were
 listed in its README. Those that release 1.2 did not close are in the
 README again.
 
-4.2 Changes since release 1.0.1
+6.2 Changes since release 1.0.1
 -------------------------------
 
 - Timing after routing, the ECO and the views use the extraction that

@@ -50,6 +50,8 @@ tree. Cells count standard cells and SRAMs.
    r29    a3235d7 patch, 1.3.1 at 5f3a9d9         release run     +0.692   0        +0.074   none       1 open 813,067     42,332
    r30    5150b9e, release 1.3 again at a234361   release run     +0.692   0        +0.092   none       1 open 813,067     42,332
    r31    a3235d7 patch, 1.3.1 at 0886a6a         release run     +0.692   0        +0.074   none       1 open 813,067     42,332
+   r32    ed7739d, candidate 1.4                  sign-off FAIL   +0.599   0        +0.071   none       1 open 816,981     42,349
+   r33    2b8cc27, release 1.4 at 34738fa         release run     +0.599   0        +0.071   none       1 open 817,001     42,349
    ====== ======================================= =============== ======== ======== ======== ========== ====== =========== ========
 
 In r04 the hold figure is at the fast corner, and the overflow column counts
@@ -72,11 +74,15 @@ Records: ``r01_first_synthesis.rst`` (r01 and r02), ``r03_first_placement.rst``,
 ``r23_tree_power.rst``, ``r24_release.rst``, ``r25_spares.rst`` and
 ``r26_record.rst`` (with ``r26_em.txt``, ``r26_spares.txt`` and
 ``r26_paths.txt``), ``r27_release.rst``, ``r28_change.rst`` and
-``r29_release.rst``, ``r30_release13.rst`` and ``r31_release.rst``. In r29 the slack figures are r28's on the same layout,
+``r29_release.rst``, ``r30_release13.rst``, ``r31_release.rst``,
+``r32_record.rst`` and ``r33_release.rst``. In r29 the slack figures are
+r28's on the same layout,
 since r29 had not finished when it was recorded. r30 repeated release
 1.3's release run on a later commit that keeps release 1.3's sources.
-The figures in ``signoff.csv`` were written by the sign-off command's
-``--record`` in r26, on the layout of 5754df8, and compared in r27. For release 1.2 they came
+The figures of name ``tnr`` in ``signoff.csv`` were written by the sign-off
+command's ``--record`` in r32, on the layout before the tie-tree sizing of
+2b8cc27, and compared in r33. For release 1.3 they came from r26, on the
+layout of 5754df8, and were compared in r27. For release 1.2 they came
 from r22, on the layout of a198801, and were compared in r24. Before
 release 1.2 they came from r16, on the layout
 of be87003, and were compared in r17 and r19. r18 ran the functional checks alone, on the
@@ -116,4 +122,7 @@ commit alone.
    1.3.1   0886a6a  r31       SIGNOFF FAIL with ``--release``: 32 checks passed,
                               ``[frozen]`` among them, faults 31 of 31, and
                               TM2.c is open (r28: record of nine checks)
+   1.4     728a574  r33       SIGNOFF FAIL with ``--release``: 31 checks passed,
+                              faults 31 of 31, and TM2.c is open (r33 on
+                              34738fa; r34: function checks of 728a574)
    ======= ======== ========= ====================================================
