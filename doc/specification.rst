@@ -655,7 +655,10 @@ check also holds on the netlists.
    ``row_end_release``      rows of 128 with the current input paused at a row start and
                             both feeds valid, each of which must take 256 beats of the new
                             row before its ``tready`` falls, then the same with each feed
-                            in turn held at the row start while the other runs ahead
+                            in turn held at the row start while the other runs ahead and
+                            must stop at 112 beats, on rows of 128 and of 464 (32 feed
+                            columns, so that both row starts fall on one value of the
+                            5-bit column count)
    ``clamp``                vectors at and beyond every window edge, both references,
                             even and odd blocks
    ``ties``                 content that makes candidates tie
