@@ -548,3 +548,34 @@ The findings below were found on release 1.3.1 and are fixed in release
      - serious
      - The core is held at 349 rows of 4396 sites.
      - ``die_area_um2`` and ``core_area_um2`` goals of sign-off
+
+9 Testbench review after release 1.4
+====================================
+
+The finding below was found on release 1.4 by sign-off's mutants check and
+is fixed in the testbench of commit 7704a4c. The RTL and layout are
+unchanged.
+
+.. list-table:: Testbench review after release 1.4
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 48
+     - A writer whose row-start flag, once set, is no longer dropped seven
+       columns on (sign-off's mutant 96) passed the testbench. The flag
+       matters only where a feed's marker column of the row before equals
+       the next row's start in the 5-bit column count, which needs rows of
+       32 feed columns, and the late-feed phases of ``row_end_release`` ran
+       on rows of 128 and required only that the early feed run past the
+       first column.
+     - minor
+     - The late-feed phases run on rows of 128 and of 464 samples, and fail
+       unless the early feed stops at 112 beats with ``tready`` low until
+       the late feed's marker.
+     - ``row_end_release``; sign-off's mutants check (20 of 20 control
+       mutants caught)

@@ -57,6 +57,14 @@ SIGNOFF FAIL with that one open item. Release 1.4 is commit 728a574, which
 adds two phases to the ``row_end_release`` run, and its function checks
 passed as r34. The targets table and the open items are in the README.
 
+Run r35 repeated the release run on a clean clone of cff2382 on a new
+machine, with the verdict and figures of r33. Commit 7704a4c, after the
+release, changes the testbench alone: the late-feed phases of
+``row_end_release`` also run on rows of 464 samples and fail unless the
+early feed stops at 112 beats, which catches sign-off's mutant 96 (review
+finding 48). Its function checks passed as r36, with 20 of 20 control
+mutants caught. The record is ``runs/r35_release.rst``.
+
 2 Release 1.3.1
 ===============
 

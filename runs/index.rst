@@ -52,6 +52,9 @@ tree. Cells count standard cells and SRAMs.
    r31    a3235d7 patch, 1.3.1 at 0886a6a         release run     +0.692   0        +0.074   none       1 open 813,067     42,332
    r32    ed7739d, candidate 1.4                  sign-off FAIL   +0.599   0        +0.071   none       1 open 816,981     42,349
    r33    2b8cc27, release 1.4 at 34738fa         release run     +0.599   0        +0.071   none       1 open 817,001     42,349
+   r34    ed7739d, testbench of 728a574           5 checks        n/a      n/a      n/a      n/a        n/a    n/a         n/a
+   r35    2b8cc27, release 1.4 again at cff2382   release run     +0.599   0        +0.071   none       1 open 817,001     42,349
+   r36    ed7739d, testbench of 7704a4c           6 checks        n/a      n/a      n/a      n/a        n/a    n/a         n/a
    ====== ======================================= =============== ======== ======== ======== ========== ====== =========== ========
 
 In r04 the hold figure is at the fast corner, and the overflow column counts
@@ -75,13 +78,14 @@ Records: ``r01_first_synthesis.rst`` (r01 and r02), ``r03_first_placement.rst``,
 ``r26_record.rst`` (with ``r26_em.txt``, ``r26_spares.txt`` and
 ``r26_paths.txt``), ``r27_release.rst``, ``r28_change.rst`` and
 ``r29_release.rst``, ``r30_release13.rst``, ``r31_release.rst``,
-``r32_record.rst`` and ``r33_release.rst``. In r29 the slack figures are
+``r32_record.rst`` and ``r33_release.rst`` (with r34), and
+``r35_release.rst`` (r35 and r36). In r29 the slack figures are
 r28's on the same layout,
 since r29 had not finished when it was recorded. r30 repeated release
 1.3's release run on a later commit that keeps release 1.3's sources.
 The figures of name ``tnr`` in ``signoff.csv`` were written by the sign-off
 command's ``--record`` in r32, on the layout before the tie-tree sizing of
-2b8cc27, and compared in r33. For release 1.3 they came from r26, on the
+2b8cc27, and compared in r33 and r35. For release 1.3 they came from r26, on the
 layout of 5754df8, and were compared in r27. For release 1.2 they came
 from r22, on the layout of a198801, and were compared in r24. Before
 release 1.2 they came from r16, on the layout
@@ -124,5 +128,7 @@ commit alone.
                               TM2.c is open (r28: record of nine checks)
    1.4     728a574  r33       SIGNOFF FAIL with ``--release``: 31 checks passed,
                               faults 31 of 31, and TM2.c is open (r33 on
-                              34738fa; r34: function checks of 728a574)
+                              34738fa; r34: function checks of 728a574; r35
+                              the same as r33 on cff2382; r36: function
+                              checks and faults of the testbench of 7704a4c)
    ======= ======== ========= ====================================================
