@@ -121,6 +121,7 @@ ci:
 	$(MAKE) check || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) reset-sim || status=1; \
+	$(MAKE) tie-sim tie-sim-faults || status=1; \
 	$(MAKE) ci-layout || status=1; \
 	exit $$status
 
@@ -287,7 +288,7 @@ correlate-faults: scripts/correlate_slack.tcl
 
 include tools/sim.mk
 
-.PHONY: scan-sim reset-sim sim-faults
+.PHONY: scan-sim reset-sim sim-faults tie-sim tie-sim-faults
 
 SIM_DIR        ?= build/sim
 SIM_JOBS       ?= 3
@@ -354,6 +355,40 @@ $(RESET_DIR)/$(call reset_name,$(1)).log:
 	mv $$@.run $$@
 endef
 $(foreach run,$(RESET_RUNS),$(eval $(call reset_run_rule,$(run))))
+
+# scan_out of the RTL, tied to 0 through resets, operation, shift and capture
+TIE_DIR   ?= $(SIM_DIR)/tie
+TIE_RTL   ?= $(RTL_SOURCES)
+TIE_SEED  ?= 1
+TIE_FAULT  = tests/faults/scan_out_undriven.patch
+TIE_REASON = not the 0 that the RTL ties it to
+
+tie-sim:
+	mkdir -p $(TIE_DIR)
+	rm -f $(TIE_DIR)/scan_tie.log
+	printf '%s\n' $(CELL_MODELS) $(TIE_RTL) tests/scan/scan_tie_tb.sv > $(TIE_DIR)/files.f
+	timeout $(SIM_TIME_LIMIT) $(call SIM_RUN,$(TIE_DIR)/files.f,scan_tie_tb,,+seed=$(TIE_SEED)) \
+	  > $(TIE_DIR)/scan_tie.log 2>&1 || { tail -n 20 $(TIE_DIR)/scan_tie.log; exit 1; }
+	grep -m 10 '^ERROR' $(TIE_DIR)/scan_tie.log || true
+	grep '^SCAN TIE PASS checks=[1-9]' $(TIE_DIR)/scan_tie.log
+
+# The same run on the RTL with the tie removed, which must fail on it
+tie-sim-faults:
+	mkdir -p $(SIM_DIR)/tie_fault
+	rm -f $(SIM_DIR)/tie_fault/tnr.sv
+	patch -s -o - rtl/tnr.sv $(TIE_FAULT) > $(SIM_DIR)/tie_fault/tnr.sv
+	@if cmp -s rtl/tnr.sv $(SIM_DIR)/tie_fault/tnr.sv; then \
+	  echo "tie-sim-faults: $(TIE_FAULT) changed nothing"; exit 1; \
+	elif $(MAKE) --no-print-directory tie-sim TIE_DIR=$(SIM_DIR)/tie_fault \
+	       TIE_RTL="$(patsubst rtl/tnr.sv,$(SIM_DIR)/tie_fault/tnr.sv,$(RTL_SOURCES))" \
+	       > $(SIM_DIR)/tie_fault/make.log 2>&1; then \
+	  echo "tie-sim-faults: tie-sim passed without the tie of scan_out"; exit 1; \
+	elif grep -q '$(TIE_REASON)' $(SIM_DIR)/tie_fault/scan_tie.log; then \
+	  echo "tie-sim-faults: tie-sim failed without the tie of scan_out"; \
+	  grep -m 3 -E '$(TIE_REASON)|^SCAN TIE' $(SIM_DIR)/tie_fault/scan_tie.log; \
+	else \
+	  echo "tie-sim-faults: tie-sim failed without the tie of scan_out, but not on '$(TIE_REASON)'"; exit 1; \
+	fi
 
 # Both checks on bad inputs, each of which must fail for its own reason
 FAULT_DIR   ?= $(SIM_DIR)/faults
