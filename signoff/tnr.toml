@@ -242,6 +242,11 @@ patch = "tests/faults/id_revision_old.patch"
 fails = "bench"
 
 [[fault]]
+patch   = "tests/faults/scan_out_undriven.patch"
+command = "make tie-sim"
+says    = "not the 0 that the RTL ties it to"
+
+[[fault]]
 name    = "hold_copy_moved"
 build   = "python3 tests/faults/move_hold_copy.py build/final/tnr.def"
 command = "make check-stall"
