@@ -549,14 +549,15 @@ The findings below were found on release 1.3.1 and are fixed in release
      - The core is held at 349 rows of 4396 sites.
      - ``die_area_um2`` and ``core_area_um2`` goals of sign-off
 
-9 Testbench review after release 1.4
-====================================
+9 Test review after release 1.4
+===============================
 
-The finding below was found on release 1.4 by sign-off's mutants check and
-is fixed in the testbench of commit 7704a4c. The RTL and layout are
-unchanged.
+Finding 48 was found on release 1.4 by sign-off's mutants check and is
+fixed in the testbench of commit 7704a4c. Finding 49 was found on commit
+2e4e081 with a one-line fault planted in the RTL, and commit 4cb3cdc adds
+the check that catches it. The RTL and layout are unchanged.
 
-.. list-table:: Testbench review after release 1.4
+.. list-table:: Test review after release 1.4
    :header-rows: 1
    :widths: 4 34 8 30 24
 
@@ -579,3 +580,15 @@ unchanged.
        the late feed's marker.
      - ``row_end_release``; sign-off's mutants check (20 of 20 control
        mutants caught)
+   * - 49
+     - An RTL without its tie of ``scan_out`` to 0 passed every test in CI.
+       In the four-state simulator such an RTL drives X on all nine chain
+       outputs, but no run read the port.
+     - minor
+     - ``make tie-sim`` runs the RTL in the four-state simulator through
+       both resets, operation, shift and capture in test mode and fails
+       unless ``scan_out`` is 0 before every edge of either clock. It is a
+       bench of the RTL alone: sign-off's bench runs also serve the
+       gate-level runs, where the stitched chains drive ``scan_out``.
+     - ``make tie-sim`` and ``tie-sim-faults`` in CI; sign-off's planted
+       fault ``scan_out_undriven``

@@ -63,7 +63,10 @@ release, changes the testbench alone: the late-feed phases of
 ``row_end_release`` also run on rows of 464 samples and fail unless the
 early feed stops at 112 beats, which catches sign-off's mutant 96 (review
 finding 48). Its function checks passed as r36, with 20 of 20 control
-mutants caught. The record is ``runs/r35_release.rst``.
+mutants caught. The record is ``runs/r35_release.rst``. Commit 4cb3cdc
+adds ``make tie-sim``, which fails unless the RTL's ``scan_out`` is 0
+before every clock edge, with a planted fault that removes the tie (review
+finding 49, ``runs/r37_scan_tie.rst``). The RTL and layout are unchanged.
 
 2 Release 1.3.1
 ===============

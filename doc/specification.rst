@@ -824,6 +824,11 @@ Each was seen to fail on a bad input.
                       netlist, with a 0 held at every reset synchronizer stage
    ``reset-sim``      the reset runs of the testbench in the four-state simulator,
                       so that no control output is unknown after reset
+   ``tie-sim``        the RTL in the four-state simulator through both resets,
+                      operation, shift and capture in test mode, with random
+                      ``scan_in``: all nine bits of ``scan_out`` 0 before every
+                      edge of either clock, as the RTL ties them;
+                      ``tie-sim-faults`` runs it on the RTL without the tie
    ``check-routed``   the floorplan check on the routed design
    ``check-xbus``     every crossing-bus bit through exactly two reset-free flops
                       on ``core_clk`` in the final netlist
@@ -903,7 +908,7 @@ configuration of the sign-off folder, which includes the locked limits. The
 modes are ``func`` and ``shift``, timed at the slow, typical and fast corners
 with extracted parasitics and 5% OCV.
 
-The configuration lists 24 faults that the sign-off command plants in a
+The configuration lists 32 faults that the sign-off command plants in a
 copy of the project, each of which must fail a check that passes without
 it. Their patches and scripts are in ``tests/faults``. The faults placed at
 meetings of requests are given in section 13.2, and the ones below are not
@@ -928,6 +933,11 @@ tied to a single meeting or are caught by another check.
                                                                                    assertion
    hold copy moved                the forward hold copy placed on a long-term      ``check-stall``
                                   SRAM in the final DEF
+   refused-commit flag and        seven faults on the set, clear, reset and        bench
+   revision                       status bit of ``COMMIT_REFUSED``, and the
+                                  revision 0x01 of release 1.3 in ``ID``
+   ``scan_out`` undriven          the tie of ``scan_out`` to 0 removed from the    ``tie-sim``
+                                  RTL
    ============================== ================================================ ===============
 
 14 RTL freeze

@@ -55,6 +55,7 @@ tree. Cells count standard cells and SRAMs.
    r34    ed7739d, testbench of 728a574           5 checks        n/a      n/a      n/a      n/a        n/a    n/a         n/a
    r35    2b8cc27, release 1.4 again at cff2382   release run     +0.599   0        +0.071   none       1 open 817,001     42,349
    r36    ed7739d, testbench of 7704a4c           6 checks        n/a      n/a      n/a      n/a        n/a    n/a         n/a
+   r37    ed7739d, scan tie check of 6ba18fb      faults, CI      n/a      n/a      n/a      n/a        n/a    n/a         n/a
    ====== ======================================= =============== ======== ======== ======== ========== ====== =========== ========
 
 In r04 the hold figure is at the fast corner, and the overflow column counts
@@ -79,7 +80,7 @@ Records: ``r01_first_synthesis.rst`` (r01 and r02), ``r03_first_placement.rst``,
 ``r26_paths.txt``), ``r27_release.rst``, ``r28_change.rst`` and
 ``r29_release.rst``, ``r30_release13.rst``, ``r31_release.rst``,
 ``r32_record.rst`` and ``r33_release.rst`` (with r34), and
-``r35_release.rst`` (r35 and r36). In r29 the slack figures are
+``r35_release.rst`` (r35 and r36), and ``r37_scan_tie.rst``. In r29 the slack figures are
 r28's on the same layout,
 since r29 had not finished when it was recorded. r30 repeated release
 1.3's release run on a later commit that keeps release 1.3's sources.
